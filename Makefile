@@ -8,7 +8,7 @@ export FLOW_HOME
 export TMPDIR = /tmp
 
 LEVELS = swb_part swb
-STAGES = synth floorplan place cts route final gds views
+STAGES = synth floorplan place cts route final gds views early_views
 
 # build/ may be a link into a cache that does not exist yet
 $(shell test -L build && mkdir -p "$$(readlink -m build)")
@@ -47,7 +47,8 @@ cts_after = place
 route_after = cts
 final_after = route
 gds_after = final
-views_after = place
+views_after = gds
+early_views_after = place
 
 synth_result = 1_synth.odb
 floorplan_result = 2_floorplan.odb
@@ -58,6 +59,11 @@ route_result = 5_route.odb
 final_result = 6_final.odb
 gds_result = 6_final.gds
 views_result = $(1).lef
+early_views_result = early_views/$(1).lef
+
+# files that only the view scripts read
+views_extra = flow/common/views.tcl $(wildcard constraints/$(1)*.sdc)
+early_views_extra = $(views_extra)
 
 # bank views with the output capacitance limit in the library's unit
 SRAM_VIEWS = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,build/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
@@ -73,10 +79,11 @@ $(call stamps,$(1))/$(2).hash: FORCE $(if $($(2)_after),$(call stamps,$(1))/$($(
 	@mkdir -p $(call stamps,$(1))
 	@$(PYTHON) flow/common/stage_stamp.py $(2) $$@ --config flow/$(1)/config.mk \
 	  $(if $($(2)_after),--after $(call stamps,$(1))/$($(2)_after).hash) \
+	  $(if $(call $(2)_extra,$(1)),--extra $(call $(2)_extra,$(1))) \
 	  --result $(call results,$(1))/$(call $(2)_result,$(1))
 
 $(call stamps,$(1))/$(2).done: $(call stamps,$(1))/$(2).hash $(if $($(2)_after),$(call stamps,$(1))/$($(2)_after).done)
-	$$(call $(if $(filter views,$(2)),views_command,stage_command),$(1),$(2))
+	$$(call $(if $(filter views early_views,$(2)),views_command,stage_command),$(1),$(2))
 	$$(call $(2)_finish,$(1))
 	touch $$@
 
@@ -90,17 +97,18 @@ stage_command = $(call orfs,$(1)) $($(2)_steps)
 # repaired once after detailed placement, and the clock tree starts from there.
 place_finish = cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
 
-# The top is built on the placed partition's views until the partition is
-# routed. They are written from an SDC without drivers, one corner in each
-# session, since with several corners loaded the fast view takes the slow
-# clock-to-output.
-VIEWS_SOURCE = 3_place
-views_command = for corner in fast typ slow; do \
-  VIEWS_ODB=$(CURDIR)/$(call results,$(1))/$(VIEWS_SOURCE).odb \
-  VIEWS_SPEF=$(CURDIR)/$(call results,$(1))/$(VIEWS_SOURCE).spef \
-  VIEWS_SDC=$(CURDIR)/constraints/$(1)_views.sdc \
+# The partition's views are written from an SDC without drivers, one corner
+# in each session, since with several corners loaded the fast view takes the
+# slow clock-to-output. The top is built on the routed partition's views;
+# CI builds it on early views from the placed partition.
+views_source = $(if $(filter early_views,$(2)),3_place,6_final)
+views_dir = $(CURDIR)/$(call results,$(1))$(if $(filter early_views,$(2)),/early_views)
+views_command = mkdir -p $(call views_dir,$(1),$(2)) && for corner in fast typ slow; do \
+  VIEWS_ODB=$(CURDIR)/$(call results,$(1))/$(call views_source,$(1),$(2)).odb \
+  VIEWS_SPEF=$(CURDIR)/$(call results,$(1))/$(call views_source,$(1),$(2)).spef \
+  VIEWS_SDC=$(CURDIR)/constraints/$(1)_views.sdc VIEWS_DIR=$(call views_dir,$(1),$(2)) \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-  RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner || exit 1; done
+  RUN_LOG_NAME_STEM=$(2)_$$corner CORNERS=$$corner || exit 1; done
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) gpl,$(eval $(call stage_rules,$(level),$(stage)))))
 
@@ -131,12 +139,18 @@ ci-flow: build/swb_part/stamps/gpl.done
 	CHECK_ODB=$(CURDIR)/$(call results,swb_part)/3_3_place_gp.odb \
 	  $(call orfs,swb_part) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 
-ci-early: build/swb_part/stamps/place.done build/swb/stamps/synth.done
+EARLY_VIEWS = $(call results,swb_part)/early_views
+
+ci-early: build/swb_part/stamps/place.done
+	$(MAKE) --no-print-directory build/swb/stamps/synth.done PART_VIEWS_STAGE=early_views \
+	  SWB_PART_VIEWS=$(CURDIR)/$(EARLY_VIEWS)
 	signoff run signoff/swb_part.toml --early $(call results,swb_part)/3_place.odb --out build/ci/swb_part_early
-	signoff run signoff/swb.toml --early $(call results,swb)/1_2_yosys.v --out build/ci/swb_early
+	signoff run signoff/swb.toml --early $(call results,swb)/1_2_yosys.v -D part_views=$(EARLY_VIEWS) \
+	  --out build/ci/swb_early
 
 # the top's configuration reads the partition's abstract
-build/swb/stamps/synth.hash: build/swb_part/stamps/views.done
+PART_VIEWS_STAGE ?= views
+build/swb/stamps/synth.hash: build/swb_part/stamps/$(PART_VIEWS_STAGE).done
 
 # Global placement leaves cells in the halos and the gap strip until they are
 # legalized, so the floorplan is checked on the placed database.

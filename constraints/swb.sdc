@@ -109,7 +109,7 @@ if {$swb_mode eq "flow"} {
 # rst_n and ring_rst_n are asserted asynchronously and released through each level's own
 # synchronizer. The bound of one core cycle keeps the release at the four partitions and the
 # top within one cycle of each other, and hold has no meaning for an asynchronous input.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring handshakes

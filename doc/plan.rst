@@ -238,6 +238,19 @@ at the partition boundary, because a registered copy would itself be a scan
 cell that drives its own enable. No chain ends on a synchronizer's first
 stage.
 
+The flow swaps every flip-flop for a scan flip-flop at the floorplan and
+stitches the chains after global placement, in the order of a serpentine
+over 30 um columns. The partition's ``clk`` flops are split into four chains
+of equal length by height (1,373 flops each), and its 147 ``ring_clk`` flops
+form chain 4. The partition's chains end on their last flop, so a
+partition's chain stays on the partition's own clock tree. At the top, each
+of the 25 scan outputs leaves through a lockup latch (``sg13g2_dllrq_1``,
+open while its clock is low) beside the port and clocked by the top's tree,
+since that is where a partition's chain leaves the partition's tree. The
+latch holds the data for half a period, which covers the skew between the
+two trees in shift mode. The chain order is written beside each level's
+database and read by the scan shift simulation.
+
 Setup and hold are signed off in both modes at the slow corner (1.08 V,
 125 C, maximum RC) and at the fast corner (1.32 V, -40 C, minimum RC), with
 5% OCV and extracted parasitics. The flat timing across the hierarchy is

@@ -27,6 +27,11 @@ sdc = ["constraints/swb_func.sdc"]
 name = "shift"
 sdc = ["constraints/swb_shift.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan output leaves through a lockup latch, open while its clock is low, added by the flow's stitching where the chain leaves the level's clock tree"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -86,8 +86,49 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
+# register ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "four-phase handshake of the ring node; each side holds its level until it sees the other's answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_address", "u_ring_node.reg_write", "u_ring_node.reg_write_data"]
+reason = "held by the ring side from the request until the acknowledge is seen; the core side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+reason = "held by the core side until the request falls; the ring side takes it only on the synchronized acknowledge"
+
+# resets, in the functional mode, since test_mode bypasses the synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1", "u_ring_rst_sync.stage2"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst_sync.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset reaches the ring domain only through the ring node's core-ready synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[timing.macro_pin]]
+name = ["u_bank*.u_macro/A_DOUT*"]
+reason = "the kit's Liberty states the read data limit as 6.4e-14 in a picofarad library, which no cell can meet; the flow repairs against 0.064 pF in corrected copies, and sign-off holds these pins to the constraints' design limit"

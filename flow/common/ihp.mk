@@ -45,15 +45,23 @@ export MAX_ROUTING_LAYER = TopMetal1
 # kit's scan netlists, and timing is repaired after detailed placement.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Scan chains are stitched by location once the cells have their places,
+# before timing repair, so that the shift paths get hold repair.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
 # clock tree
 # Liberty limits every net, clock nets included, to a fanout of 8.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# A hold margin of 0.03 ns left nothing at sign-off on this kit, and flat
+# timing reads hold inside a block a few picoseconds worse than the block
+# alone, so the flow repairs hold to 0.06 ns.
+export HOLD_SLACK_MARGIN = 0.06
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing and finish
+export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

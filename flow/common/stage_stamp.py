@@ -26,6 +26,7 @@ STAGES = {
     "final": ["final"],
     "gds": ["final"],
     "views": ["generate_abstract"],
+    "early_views": ["generate_abstract"],
 }
 
 # settings of make itself, or that change the run time only
@@ -77,6 +78,7 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("--config", required=True)
     parser.add_argument("--after", help="stamp of the stage before")
+    parser.add_argument("--extra", nargs="*", default=[], help="more files that the stage reads")
     parser.add_argument("--result", help="stage output; the stage reruns while it is missing")
     args = parser.parse_args()
 
@@ -97,6 +99,9 @@ def main():
         for word in value.split():
             if os.path.isfile(word):
                 lines.append(f"  {word} {file_digest(word)}")
+
+    for path in args.extra:
+        lines.append(f"extra {path} {file_digest(path)}")
 
     # paths inside the checkout count from its root, so a checkout moved
     # elsewhere keeps its stamps

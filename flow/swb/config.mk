@@ -46,6 +46,7 @@ endif
 export DIE_AREA = $(wordlist 1,4,$(SWB_OUTLINE))
 export CORE_AREA = $(wordlist 5,8,$(SWB_OUTLINE))
 export IO_CONSTRAINTS = $(FLOW_LEVEL)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/floorplan.tcl
 export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
@@ -56,11 +57,15 @@ export POST_PDN_TCL = $(FLOW_LEVEL)/taps.tcl
 # timing-driven placer, which left -0.22 ns before repair where the plain placer left -2.40.
 export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 1
+export SCAN_PORT_LOCKUP = 1
 
 # The partitions' ring pins sit halfway up their side edges, so the buffers that repair puts on
 # the ring return land over partition 3, up to 600 um from the nearest row in the strip. The
 # legalizer is allowed to move them that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/antenna_guard.tcl
 
 # Timing repair strings chains of small rebuffer cells on the combiner's pixel path (21 of them,
 # 2.1 ns, on pixel_data[17]), so they are cut back as in the partition's flow.

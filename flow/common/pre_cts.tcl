@@ -1,0 +1,35 @@
+# SRAM clock pins on the register tree.
+#
+# The tree builder gives macros a tree of their own, whose arrival differs
+# from the registers'. Before the tree is built, each SRAM's clock pin is
+# taken off its net here. After it (post_cts.tcl), each pin gets a buffer of
+# its own beside the ungated leaf buffer nearest to the pin, driven from that
+# leaf's input net, so the SRAM is clocked one buffer below the same branch
+# point as that leaf's registers.
+
+namespace eval macro_clock {
+  variable pins {}
+  variable pattern RM_IHPSG13_*
+  variable fanout_limit 8
+}
+
+proc macro_clock::detach {} {
+  variable pins
+  variable pattern
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set term [$inst findITerm A_CLK]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 910 "macro clock: [$inst getName]/A_CLK is unconnected"
+    }
+    lappend pins [list [$inst getName] [$net getName]]
+    $term disconnect
+    puts "macro clock: [$inst getName]/A_CLK taken off [$net getName]"
+  }
+}
+
+macro_clock::detach

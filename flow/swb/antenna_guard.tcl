@@ -1,0 +1,52 @@
+# The partitions' abstracts carry no antenna values, so a top net that ends
+# on a partition input, or that a partition output drives into a top gate,
+# can break the antenna rule in the GDS while check_antennas passes. Each
+# such pin gets a diode beside it before global routing.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set ::antenna_guard_count 0
+
+proc place_diode {block diode net x y} {
+  set name "antenna_guard_[incr ::antenna_guard_count]"
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "swb_part"} {
+    continue
+  }
+  foreach term [$part getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+
+    # partition inputs, beside the pin
+    if {[$term isInputSignal]} {
+      set box [$term getBBox]
+      place_diode $block $diode $net [$box xMin] [$box yMax]
+      continue
+    }
+
+    # top gates driven by a partition output
+    foreach load [$net getITerms] {
+      if {$load eq $term || ![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      place_diode $block $diode $net [$box xMin] [$box yMin]
+    }
+  }
+}
+puts "antenna guard: $::antenna_guard_count diodes"
+
+global_connect
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+check_placement
