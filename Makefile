@@ -62,7 +62,7 @@ views_result = $(1).lef
 early_views_result = early_views/$(1).lef
 
 # files that only the view scripts read
-views_extra = flow/common/views.tcl $(wildcard constraints/$(1)*.sdc)
+views_extra = flow/common/views.tcl scripts/lef_outline.py $(wildcard constraints/$(1)*.sdc)
 early_views_extra = $(views_extra)
 
 # bank views with the output capacitance limit in the library's unit
@@ -107,6 +107,7 @@ views_command = mkdir -p $(call views_dir,$(1),$(2)) && for corner in fast typ s
   VIEWS_ODB=$(CURDIR)/$(call results,$(1))/$(call views_source,$(1),$(2)).odb \
   VIEWS_SPEF=$(CURDIR)/$(call results,$(1))/$(call views_source,$(1),$(2)).spef \
   VIEWS_SDC=$(CURDIR)/constraints/$(1)_views.sdc VIEWS_DIR=$(call views_dir,$(1),$(2)) \
+  VIEWS_OUTLINE=$(if $(filter swb,$(1)),$(CURDIR)/flow/swb/outline.tcl) \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
   RUN_LOG_NAME_STEM=$(2)_$$corner CORNERS=$$corner || exit 1; done
 
@@ -163,18 +164,66 @@ swb_part-image: build/swb_part/stamps/place.done
 	klayout -zz -r scripts/part_layout_image.py -rd odb=$(call results,swb_part)/3_place.odb \
 	  -rd out=runs/swb_part_placed.png
 
+# hand-off views of a level: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and the constraints of each mode as plain SDC
+HANDOFF = build/handoff
+handoff_files = 6_final.gds:$(1).gds 6_final.v:$(1).v 6_final.spef:$(1).spef $(1).lef:$(1).lef \
+  $(foreach corner,slow typ fast,$(1)_$(corner).lib:$(1)_$(corner).lib)
+
+define handoff_rule
+.PHONY: $(1)-handoff
+$(1)-handoff: build/$(1)/stamps/views.done
+	mkdir -p $(HANDOFF)/$(1)
+	$$(foreach pair,$$(call handoff_files,$(1)),cp $(call results,$(1))/$$(word 1,$$(subst :, ,$$(pair))) \
+	  $(HANDOFF)/$(1)/$$(word 2,$$(subst :, ,$$(pair))) &&) true
+	for mode in func shift; do \
+	  HANDOFF_ODB=$(CURDIR)/$(call results,$(1))/6_final.odb \
+	  HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc \
+	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$$$$mode CORNERS=slow || exit 1; done
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
 # no control output unknown after reset, in a four-state simulation
 .PHONY: check-fourstate
 check-fourstate:
 	$(PYTHON) scripts/fourstate.py
 
-# Whole sign-off: both levels from the checkout to GDS, the command at each
-# level, then the project's own checks. Items still open are listed in
+# Whole sign-off: both levels from the checkout to GDS with their hand-off
+# views, the command at each level, then the project's own checks. Every step
+# runs, and the target fails if any did. Items still open are listed in
 # signoff/pending.
-.PHONY: signoff
-signoff: swb_part-gds swb_part-views swb-gds
-	signoff run signoff/swb_part.toml -j $(NUM_CORES)
-	signoff run signoff/swb.toml -j $(NUM_CORES)
-	$(PYTHON) scripts/fourstate.py
+.PHONY: signoff signoff-swb_part signoff-swb own-checks
+signoff: swb_part-handoff swb-handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-swb_part || status=1; \
+	$(MAKE) --no-print-directory signoff-swb || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+signoff-swb_part: swb_part-handoff
+	signoff run signoff/swb_part.toml -j $(NUM_CORES) --out build/signoff/swb_part
+
+signoff-swb: swb-handoff
+	signoff run signoff/swb.toml -j $(NUM_CORES) --out build/signoff/swb
+
+# the project's own checks, each of which fails on a missing input
+OWN_CHECKS = check-scan-swb_part check-scan-swb check-fourstate check-flat-timing \
+  check-utilization check-power-margin
+own-checks: $(OWN_CHECKS)
+.PHONY: $(OWN_CHECKS)
+
+check-flat-timing: build/swb_part/stamps/final.done build/swb/stamps/final.done
+	$(PYTHON) scripts/flat_timing.py --out build/flat_timing
+
+# The band is the specification's 52% with half a point either side.
+check-utilization: build/swb_part/stamps/final.done
+	UTIL_BAND="51.5 52.5" MACRO_PLACE_HALO="40 20" openroad -no_init -exit \
+	  -db $(call results,swb_part)/6_final.odb scripts/utilization.tcl
+
+# reads both levels' power and ir results from the sign-off runs
+check-power-margin:
+	$(PYTHON) scripts/power_margin.py signoff/swb_part.toml signoff/swb.toml
 
 -include flow/swb/swb.mk

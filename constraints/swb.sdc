@@ -1,4 +1,5 @@
-# swb_mode is func or shift when a sign-off mode sources this file, and flow otherwise
+# swb_mode is func or shift when a sign-off mode sources this file, views when the hand-off
+# timing views are written (the flow's mode without port drivers), and flow otherwise
 if {![info exists swb_mode]} {
   set swb_mode flow
 }
@@ -26,9 +27,14 @@ if {$swb_mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 }
+if {$swb_mode eq "views"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # drivers, loads and variation
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+if {$swb_mode ne "views"} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_load 0.020 [all_inputs]
 set_timing_derate -early 0.95 -cell_delay
@@ -100,9 +106,14 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports $ring_scan_out]
 # scan enable
 # test_mode is static in every mode and gets no delay, so the flow leaves its reset bypass to
 # the bound on rst_n and ring_rst_n below
-if {$swb_mode eq "flow"} {
+if {$swb_mode in {flow views}} {
   set_input_delay {*}$core_edge -max $core_scan_budget [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+
+  # Timed from clk, scan_en would reach the ring_clk registers of the top
+  # and the partitions under the one-cycle crossing bound below, a path that
+  # exists only in the flow's mode, since the sign-off modes hold scan_en.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # resets

@@ -93,13 +93,15 @@ set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_clock -max $ring_scan [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[4]}]
 
-# Left free in the flow, scan_en is timed against clk at half its period, so
-# that its tree is buffered and repaired like the shift paths. Where it
-# reaches ring_clk registers, the crossing bound below holds. test_mode is
-# static while the clocks run, so it is timed from the clock edge only to
+# Left free in the flow, scan_en is timed against clk with a tenth of its
+# period outside, as at the top, so that its tree is buffered and repaired
+# like the shift paths. The crossing bound below then leaves the tree to the
+# ring_clk registers most of a core period, where half a period had the
+# flow sizing the tree for a path that exists only in shift mode. test_mode
+# is static while the clocks run, so it is timed from the clock edge only to
 # have its tree buffered.
 if {$swb_mode in {flow views}} {
-  set_input_delay {*}$core_clock -max $core_scan [get_ports scan_en]
+  set_input_delay {*}$core_clock -max [expr {0.1 * $core_period}] [get_ports scan_en]
   set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 }
 if {$swb_mode eq "flow"} {

@@ -256,6 +256,38 @@ Setup and hold are signed off in both modes at the slow corner (1.08 V,
 5% OCV and extracted parasitics. The flat timing across the hierarchy is
 checked at both corners, for setup and hold, in both modes.
 
+Clock trees
+~~~~~~~~~~~
+
+The partition's trees are built by the flow's tree builder in clusters of
+eight sinks (the library's fanout limit) with buffers every 100 um. The
+banks are taken off the tree before it is built, and each bank's clock pin
+then gets a buffer of its own beside the nearest leaf buffer of the ungated
+``clk`` tree, driven from that leaf's input. The banks are thus clocked one
+buffer below the same branch point as that leaf's registers, instead of on
+the builder's separate macro tree.
+
+At the top, ``clk`` runs in a trunk of ``sg13g2_buf_16`` from the port along
+the strip to the die's centre, at most 425 um between buffers. From there a
+balanced binary tree of two levels reaches the four partitions' centres,
+where each leaf drives its partition's clock pin and a tap for the strip
+registers above that partition. The top's other sinks (scheduler, combiner,
+demodulator, IQ buffer, read-out and the lockup latches) hang on one root
+beside the tree's root, and the tree builder builds the trees below that
+root, below the four taps and below every clock gate. The IQ SRAMs are
+placed on the tree as the banks are in the partition. ``ring_clk`` is left
+to the tree builder at both levels, since it has a 50 ns period and carries
+only the ring.
+
+A partition's registers are clocked at its pin's arrival plus the insertion
+delay of its timing view (1.51 to 1.90 ns at the slow corner in the view
+written after the partition's clock tree). Once the trees are built, the
+flow adds buffers ahead of the early side until the mean arrival of the
+top's registers outside the strip equals the mean of the partitions', and
+the mean of each strip tap equals its partition's, each within half a
+buffer. The trees are balanced at the slow corner only. The fast corner
+follows because both sides are buffer chains of the same cell.
+
 Floorplan
 ---------
 

@@ -57,8 +57,8 @@ def main():
                 sys.exit("lef_outline: no SIZE before OBS")
             width, height = size
             nx1, ny1 = notch[0], notch[1]
-            out.append("      LAYER OVERLAP ;")
-            out.append(f"        POLYGON 0 0 {width:g} 0 {width:g} {ny1:g} {nx1:g} {ny1:g} "
+            out.append("    LAYER OVERLAP ;")
+            out.append(f"      POLYGON 0 0 {width:g} 0 {width:g} {ny1:g} {nx1:g} {ny1:g} "
                        f"{nx1:g} {height:g} 0 {height:g} ;")
             in_obs = False
             out.append(line)

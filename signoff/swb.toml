@@ -83,7 +83,12 @@ reason = "the kit's Liberty states the read data limit as 6.4e-14 in a picofarad
 # The supply enters at six TopMetal2 taps, at the five outer corners of the L and at its inside
 # corner, one block per rail at each. These are the blocks' centres as the grid step prints them
 # for the 1,670 x 1,701 um partition, and they move with the partition's height.
+# Peak power has every SRAM accessed once a cycle. In the workload run the
+# IQ SRAM that is read out idles at about 0.1 mW, against 9.26 mW for a
+# write every cycle at 115 MHz, so each IQ SRAM is charged the difference.
+# The partitions count at their own run's power.
 [power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.17
 sources.VDD = [["TopMetal2", 64.0, 95.0], ["TopMetal2", 6776.0, 95.0], ["TopMetal2", 6820.0, 1775.0], ["TopMetal2", 1706.0, 1775.0], ["TopMetal2", 1708.0, 2375.0], ["TopMetal2", 20.0, 2375.0]]
 sources.VSS = [["TopMetal2", 20.0, 65.0], ["TopMetal2", 6820.0, 65.0], ["TopMetal2", 6776.0, 1745.0], ["TopMetal2", 1750.0, 1745.0], ["TopMetal2", 1664.0, 2345.0], ["TopMetal2", 64.0, 2345.0]]
 

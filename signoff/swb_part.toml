@@ -123,6 +123,12 @@ from = ["u_core_rst_sync.stage2"]
 modes = ["func"]
 reason = "the synchronized core reset reaches the ring domain only through the ring node's core-ready synchronizer"
 
+# Peak power has every SRAM accessed once a cycle. The workload run gives
+# each bank about 0.90 mW, a write every cycle at 115 MHz takes 9.25 mW in
+# the typical view, so each bank is charged the difference.
+[power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 8.36
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

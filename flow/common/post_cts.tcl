@@ -94,7 +94,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+if {[info exists ::env(LEVEL_POST_CTS_TCL)]} {
+  source $::env(LEVEL_POST_CTS_TCL)
+}
+
 repair_timing_helper
+
+# The setup repair strings rebuffer chains here too (45 buffers and 5.5 ns
+# on one fetch path in the first run with a clock tree), so they are cut as
+# after placement, and hold is repaired again.
+source [file join [file dirname [info script]] post_place_repair.tcl]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

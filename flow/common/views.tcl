@@ -25,3 +25,11 @@ if {$stage >= 4} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+
+# The top's abstract covers its bounding box, so it is cut back to the L.
+if {[info exists ::env(VIEWS_OUTLINE)] && $::env(VIEWS_OUTLINE) ne ""} {
+  source $::env(VIEWS_OUTLINE)
+  set lef $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+  puts [exec python3 [file join [file dirname [info script]] .. .. scripts lef_outline.py] \
+    $lef $lef --notch $notch_x $notch_y $die_width $die_height]
+}

@@ -47,6 +47,8 @@ foreach part [$block getInsts] {
 }
 puts "antenna guard: $::antenna_guard_count diodes"
 
+# The diodes at the ring pins, halfway up the partitions' side edges, find
+# their nearest rows up to 600 um away, as the placement's buffers there do.
 global_connect
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement -max_displacement {1000 1000}
 check_placement

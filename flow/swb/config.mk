@@ -64,6 +64,14 @@ export SCAN_PORT_LOCKUP = 1
 # legalizer is allowed to move them that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
 
+# clock tree
+# The top builds its clk spine along the strip and balances it against the
+# partitions' views (see the plan, Clock trees). The common hooks that source
+# these files are named again here so that their content counts in the stage.
+export LEVEL_PRE_CTS_TCL = $(FLOW_LEVEL)/clock_spine.tcl
+export LEVEL_POST_CTS_TCL = $(FLOW_LEVEL)/clock_balance.tcl
+export CTS_HOOK_FILES = $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/antenna_guard.tcl
 
