@@ -214,6 +214,13 @@ OWN_CHECKS = check-scan-swb_part check-scan-swb check-fourstate check-flat-timin
 own-checks: $(OWN_CHECKS)
 .PHONY: $(OWN_CHECKS)
 
+# shift through every chain of each level's final netlist
+check-scan-swb_part: build/swb_part/stamps/final.done
+	$(PYTHON) scripts/scan_shift.py swb_part
+
+check-scan-swb: build/swb_part/stamps/final.done build/swb/stamps/final.done
+	$(PYTHON) scripts/scan_shift.py swb
+
 check-flat-timing: build/swb_part/stamps/final.done build/swb/stamps/final.done
 	$(PYTHON) scripts/flat_timing.py --out build/flat_timing
 

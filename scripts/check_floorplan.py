@@ -5,7 +5,8 @@ usage: check_floorplan.py CONFIG ODB
 
 Exits with 1 and one line per fault when the database or the settings break
 the plan: utilization, keep-outs around the banks and the gap strip, pin
-sides and layers, bank orientation, scan flops and routing layers.
+sides and layers, bank orientation, scan flops and their chains (from the
+chain list beside the database) and routing layers.
 """
 
 import json
@@ -97,7 +98,43 @@ def area(rect):
     return (rect[2] - rect[0]) * (rect[3] - rect[1])
 
 
-def check(settings, design):
+def clip(rect, bound):
+    box = (max(rect[0], bound[0]), max(rect[1], bound[1]), min(rect[2], bound[2]), min(rect[3], bound[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
+
+
+def check_chains(path, flops):
+    """The chain list written by the stitching holds every scan flop once."""
+    faults = []
+    if not os.path.exists(path):
+        return [f"no scan chain list at {path}"]
+    chains = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split(None, 2)
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+            return [f"unreadable line in the chain list: {line.strip()}"]
+        chains.setdefault(int(fields[0]), []).append(fields[2].strip())
+    print("scan chains " + ", ".join(f"{bit}: {len(names)}" for bit, names in sorted(chains.items())))
+    if sorted(chains) != [0, 1, 2, 3, 4]:
+        faults.append(f"scan chains {sorted(chains)}, expected 0 to 4")
+    clk_lengths = [len(chains.get(bit, [])) for bit in range(4)]
+    if max(clk_lengths) - min(clk_lengths) > 1:
+        faults.append(f"clk chains are not of equal length: {clk_lengths}")
+    listed = [name for names in chains.values() for name in names]
+    if len(listed) != len(set(listed)):
+        faults.append("a flop stands in two chain places")
+    missing = set(flops) - set(listed)
+    if missing:
+        faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    for bit, names in chains.items():
+        if "stage1" in names[-1]:
+            faults.append(f"chain {bit} ends on a synchronizer's first stage ({names[-1]})")
+    return faults
+
+
+def check(settings, design, chains_path):
     faults = []
     die = design["die"]
     core = design["core"]
@@ -166,7 +203,12 @@ def check(settings, design):
         faults.append("the gap strip has no placement blockage")
 
     # utilization
-    free = area(core) - sum(area(halo) for halo in halos)
+    # Banks stand against the core's edges, so their halos are clipped to the
+    # core, and the halos of neighbouring banks meet in the gap between them.
+    clipped = [clip(halo, core) for halo in halos]
+    clipped = [rect for rect in clipped if rect]
+    shared = sum(area(clip(a, b) or (0, 0, 0, 0)) for i, a in enumerate(clipped) for b in clipped[i + 1:])
+    free = area(core) - sum(area(rect) for rect in clipped) + shared
     cell_area = sum(area(rect) for name, master, status, rect in cells
                     if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     utilization = 100.0 * cell_area / free
@@ -220,6 +262,8 @@ def check(settings, design):
     if plain:
         more = f" and {len(plain) - 5} more" if len(plain) > 5 else ""
         faults.append(f"{len(plain)} flops are not scan flops: {', '.join(plain[:5])}{more}")
+    scan_flops = [name for name, master in flops if master.startswith("sg13g2_sdf")]
+    faults += check_chains(chains_path, scan_flops)
 
     # routing layers
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
@@ -234,7 +278,8 @@ def main():
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
     config, odb = sys.argv[1:]
-    faults = check(read_settings(config), read_database(odb))
+    chains = os.path.join(os.path.dirname(os.path.abspath(odb)), "scan_chains.txt")
+    faults = check(read_settings(config), read_database(odb), chains)
     for fault in faults:
         print("FAIL:", fault)
     print(f"check_floorplan: {'clean' if not faults else f'{len(faults)} faults'}")

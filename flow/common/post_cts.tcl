@@ -94,10 +94,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-if {[info exists ::env(LEVEL_POST_CTS_TCL)]} {
-  source $::env(LEVEL_POST_CTS_TCL)
-}
-
 repair_timing_helper
 
 # The setup repair strings rebuffer chains here too (45 buffers and 5.5 ns

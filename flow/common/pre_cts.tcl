@@ -33,8 +33,3 @@ proc macro_clock::detach {} {
 }
 
 macro_clock::detach
-
-# the level's own clock structure, if it has one
-if {[info exists ::env(LEVEL_PRE_CTS_TCL)]} {
-  source $::env(LEVEL_PRE_CTS_TCL)
-}

@@ -66,14 +66,16 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
 
 # clock tree
 # The top builds its clk spine along the strip and balances it against the
-# partitions' views (see the plan, Clock trees). The common hooks that source
-# these files are named again here so that their content counts in the stage.
-export LEVEL_PRE_CTS_TCL = $(FLOW_LEVEL)/clock_spine.tcl
-export LEVEL_POST_CTS_TCL = $(FLOW_LEVEL)/clock_balance.tcl
-export CTS_HOOK_FILES = $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl
+# partitions' views (see the plan, Clock trees). Its hooks wrap the shared
+# ones, which are named again here so that their content counts in the
+# stage's inputs.
+export PRE_CTS_TCL = $(FLOW_LEVEL)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_LEVEL)/post_cts.tcl
+export CTS_HOOK_FILES = $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl \
+  $(FLOW_LEVEL)/clock_spine.tcl $(FLOW_LEVEL)/clock_balance.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/antenna_guard.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_global_route.tcl
 
 # Timing repair strings chains of small rebuffer cells on the combiner's pixel path (21 of them,
 # 2.1 ns, on pixel_data[17]), so they are cut back as in the partition's flow.

@@ -1,0 +1,105 @@
+# The margins and channels beside the partitions hold no cells, so no
+# capacity is held back there for pin access. The ring return to
+# partition 0 runs 850 um down the 20 um west margin and overflowed Metal4
+# with the shared adjustments.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set edges {}
+set part_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "swb_part"} {
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box xMax]]
+    set part_top [expr {max($part_top, [$box yMax])}]
+  }
+}
+set edges [lsort -integer -index 0 $edges]
+set gaps [list [list [$die xMin] [lindex $edges 0 0]]]
+for {set index 1} {$index < [llength $edges]} {incr index} {
+  lappend gaps [list [lindex $edges [expr {$index - 1}] 1] [lindex $edges $index 0]]
+}
+lappend gaps [list [lindex $edges end 1] [$die xMax]]
+foreach gap $gaps {
+  lassign $gap left right
+  set region [list [expr {$left / $dbu}] [expr {[$die yMin] / $dbu}] [expr {$right / $dbu}] [expr {$part_top / $dbu}]]
+  foreach layer {Metal2 Metal3 Metal4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
+  }
+}
+
+# The partitions' abstracts carry no antenna values, so a top net that ends
+# on a partition input, or that a partition output drives into a top gate,
+# can break the antenna rule in the GDS while check_antennas passes. Each
+# such pin gets a diode beside it before global routing.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set ::antenna_guard_count 0
+
+proc place_diode {block diode net x y} {
+  set name "antenna_guard_[incr ::antenna_guard_count]"
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+# A net shorter than this can't gather enough metal to break the rule for
+# the smallest input the partition has, and the diodes of the short nets
+# between a partition's pins and the strip above it only crowd the pin field.
+set min_length [expr {200 * [$block getDbUnitsPerMicron]}]
+
+proc net_length {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach term [$net getBTerms] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "swb_part"} {
+    continue
+  }
+  foreach term [$part getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_length $net] < $min_length} {
+      continue
+    }
+
+    # partition inputs, beside the pin
+    if {[$term isInputSignal]} {
+      set box [$term getBBox]
+      place_diode $block $diode $net [$box xMin] [$box yMax]
+      continue
+    }
+
+    # top gates driven by a partition output
+    foreach load [$net getITerms] {
+      if {$load eq $term || ![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      place_diode $block $diode $net [$box xMin] [$box yMin]
+    }
+  }
+}
+puts "antenna guard: $::antenna_guard_count diodes"
+
+# The diodes at the ring pins, halfway up the partitions' side edges, find
+# their nearest rows up to 600 um away, as the placement's buffers there do.
+global_connect
+detailed_placement -max_displacement {1000 1000}
+check_placement
