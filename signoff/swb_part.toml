@@ -81,6 +81,16 @@ name = "ring_out*"
 modes = ["shift"]
 output_ns = [0.0, 25.0]
 
+# Each scan port has half of its chain's clock period in every mode, since
+# the top's routes to partition 3 cross the die.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 50.0]
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_2"
@@ -136,5 +146,5 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 [[timing.macro_pin]]
-name = ["u_bank*.u_macro/A_DOUT*"]
+name = ["u_bank*/u_macro/A_DOUT*"]
 reason = "the kit's Liberty states the read data limit as 6.4e-14 in a picofarad library, which no cell can meet; the flow repairs against 0.064 pF in corrected copies, and sign-off holds these pins to the constraints' design limit"

@@ -75,6 +75,12 @@ export CTS_HOOK_FILES = $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl \
   $(FLOW_LEVEL)/clock_spine.tcl $(FLOW_LEVEL)/clock_balance.tcl
 
 # routing
+# The ring return to partition 0 runs down the 20 um west margin, whose
+# vertical tracks it fills, and the pin fields above the partitions are
+# crowded. Global routing ends there with about 150 of 1.2 million edges
+# over capacity (run top-r1), which the detailed router resolves, so the
+# global router is allowed to finish with them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_global_route.tcl
 
 # Timing repair strings chains of small rebuffer cells on the combiner's pixel path (21 of them,

@@ -1,32 +1,4 @@
-# The margins and channels beside the partitions hold no cells, so no
-# capacity is held back there for pin access. The ring return to
-# partition 0 runs 850 um down the 20 um west margin and overflowed Metal4
-# with the shared adjustments.
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
-set edges {}
-set part_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "swb_part"} {
-    set box [$inst getBBox]
-    lappend edges [list [$box xMin] [$box xMax]]
-    set part_top [expr {max($part_top, [$box yMax])}]
-  }
-}
-set edges [lsort -integer -index 0 $edges]
-set gaps [list [list [$die xMin] [lindex $edges 0 0]]]
-for {set index 1} {$index < [llength $edges]} {incr index} {
-  lappend gaps [list [lindex $edges [expr {$index - 1}] 1] [lindex $edges $index 0]]
-}
-lappend gaps [list [lindex $edges end 1] [$die xMax]]
-foreach gap $gaps {
-  lassign $gap left right
-  set region [list [expr {$left / $dbu}] [expr {[$die yMin] / $dbu}] [expr {$right / $dbu}] [expr {$part_top / $dbu}]]
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.0
-  }
-}
 
 # The partitions' abstracts carry no antenna values, so a top net that ends
 # on a partition input, or that a partition output drives into a top gate,
