@@ -280,8 +280,9 @@ to the tree builder at both levels, since it has a 50 ns period and carries
 only the ring.
 
 A partition's registers are clocked at its pin's arrival plus the insertion
-delay of its timing view (1.51 to 1.90 ns at the slow corner in the view
-written after the partition's clock tree). Once the trees are built, the
+delay of its timing view (1.98 ns at the slow corner, the mean of the
+shortest and longest tree path in the view of the routed partition of run
+part-r9). Once the trees are built, the
 flow adds buffers ahead of the early side until the mean arrival of the
 top's registers outside the strip equals the mean of the partitions', and
 the mean of each strip tap equals its partition's, each within half a
@@ -336,43 +337,29 @@ Partition utilization is the standard cell area (with clock tree, buffers,
 tie and antenna cells, without fill) over the core less the SRAMs and their
 halos, on the routed database, and is set to 52%. The width is fixed by the
 banks and the gap, so the height H follows from the routed cell area C. The
-core is inset by ten sites at the sides and one row at the top and bottom,
-and each bank has a halo of 40 um at its sides and 20 um above and below:
+core is inset by ten sites at the sides and one row at the top and bottom.
+Each bank has a halo of 40 um at its sides and 20 um above and below, and
+the banks stand against the core's top, bottom and outer edges, so only the
+halo's inner part lies in the core. The banks and halos of each row then
+take the core's whole width over 191.34 + 20 um, whatever the gap:
 
 .. code-block:: text
 
-   free area = 1,660.32 x (H - 7.56) - 4 x (784.48 + 80) x (191.34 + 40)
-             = 1,660.32 x (H - 7.56) - 799,955 um2
-   H = (C / 0.52 + 799,955) / 1,660.32 + 7.56
+   free area = 1,660.32 x (H - 7.56) - 2 x 1,660.32 x 211.34
+             = 1,660.32 x (H - 430.24) um2
+   H = C / (0.52 x 1,660.32) + 430.24
 
-The routed area is estimated from the globally placed netlist of run part-r5
-(hierarchical synthesis, ABC buffers removed, tie cells and scan flops in)
-with the growth that run part-r4 measured on the same RTL:
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - growth in part-r4
-     - area (um2)
-   * - global placement, part-r5
-     - 
-     - 907,586
-   * - design repair and timing repair after placement
-     - 6.1% (818,120 to 867,675)
-     - 962,560
-   * - clock tree, hold buffers, repair at global routing
-     - 8.8% (867,675 to 943,996)
-     - 1,047,227
-
-C / 0.52 is then 2.014 mm2 and H is 1,702.3 um. Rounded to the nearest
-whole row of 3.78 um, H is 1,701.0 um (450 rows, 448 of them in the core),
-which gives a free area of 2.012 mm2 and an estimated routed utilization of
-52.1%. The outline is 1,670 x 1,701 um, with the core from (4.8, 3.78) to
-(1,665.12, 1,697.22). After placement and repair (run part-r6) the cells
-take 970,151 um2, 48.2% of the free area, which with the growth to the
-routed database gives about 52.5%. The outline is fixed again at RTL freeze
-from the routed cell area of that freeze.
+The first outline, 1,670 x 1,701 um, came from an estimate of C at the
+floorplan that subtracted the halos in full. Routed (run part-r9), the cells
+take C = 1,080,517 um2 of a free area of 2,109,868 um2, which is 51.2%. With
+that C the formula gives H = 1,681.8 um. Rounded to whole rows of 3.78 um,
+H is 1,682.1 um (445 rows, 443 of them in the core), with a free area of
+2,078,486 um2 and an estimated 52.0%. Routed at that outline (run part-r10,
+with the ring pins raised as well) the cells take 1,077,347 um2, which is
+51.8% (``scripts/utilization.tcl``). The outline is 1,670 x 1,682.1 um, with
+the core from (4.8, 3.78) to (1,665.12, 1,678.32), and it is applied to the
+floorplan with the partition of that run, which is not yet part of the
+landed design. The die is then 6,840 x 2,412.1 um.
 
 Pins and tracks
 ~~~~~~~~~~~~~~~

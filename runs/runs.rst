@@ -4,9 +4,10 @@ Runs
 Timing is setup at the slow corner with 5% derates and 260 ps of
 uncertainty, and hold over both corners. Overflow is that of global
 routing. Area is the standard cell area without fill. The record of each
-run is in the file of the same name. The partition views that the top
-reads are those of part-r6, written by ``make swb_part-views`` into the
-partition's results folder.
+run is in the file of the same name. Rows with a routed database give the
+sign-off command's figures (extracted parasitics, every corner). The top
+reads the views of part-r9, written from its routed database by ``make
+swb_part-views`` into the partition's results folder.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,43 @@ partition's results folder.
      - 
      - 
      - c52c7f6
+   * - part-r9
+     - swb_part, 1,670 x 1,701 um, scan stitched
+     - sign-off
+     - -0.230
+     - -1.34
+     - -0.138
+     - 0
+     - 0
+     - 1,080,517
+     - d01e599
+   * - top-r1
+     - swb, clock-tree views of part-r9
+     - global route (overflow, GRT-0116)
+     - -0.09
+     - 
+     - +0.05
+     - 147
+     - 
+     - 
+     - df6d285
+   * - top-r2
+     - swb, routed views of part-r9
+     - global route; detailed route running
+     - -1.40 (scan_en, flow mode only)
+     - -1.6
+     - +0.06
+     - 139
+     - 
+     - 
+     - this commit
+   * - part-r10
+     - swb_part, 1,670 x 1,682.1 um, ring pins raised
+     - detailed route, sign-off running
+     - 0.000 (clock tree)
+     - 
+     - +0.06 (clock tree)
+     - 0
+     - 0
+     - 1,077,347
+     - not landed

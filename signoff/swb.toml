@@ -32,6 +32,50 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan output leaves through a lockup latch, open while its clock is low, added by the flow's stitching where the chain leaves the level's clock tree"
 
+# register ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "four-phase handshake of the ring node; each side holds its level until it sees the other's answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_address", "u_ring_node.reg_write", "u_ring_node.reg_write_data"]
+reason = "held by the ring side from the request until the acknowledge is seen; the core side takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+reason = "held by the core side until the request falls; the ring side takes it only on the synchronized acknowledge"
+
+# resets, in the functional mode, since test_mode bypasses the synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released through the top's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through the top's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the synchronized core reset reaches the ring domain only through the ring node's core-ready synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition releases both resets through two-stage synchronizers of its own, whose crossings pass at the partition's level"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -75,12 +75,11 @@ export CTS_HOOK_FILES = $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl \
   $(FLOW_LEVEL)/clock_spine.tcl $(FLOW_LEVEL)/clock_balance.tcl
 
 # routing
-# The ring return to partition 0 runs down the 20 um west margin, whose
-# vertical tracks it fills, and the pin fields above the partitions are
-# crowded. Global routing ends there with about 150 of 1.2 million edges
-# over capacity (run top-r1), which the detailed router resolves, so the
-# global router is allowed to finish with them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The flow's incremental route after the repairs at global route stopped
+# with GRT-0232 after 40 minutes (run top-r2), so the top skips those
+# repairs. Timing was met after the clock tree but for the flow-only scan_en
+# paths.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_global_route.tcl
 
 # Timing repair strings chains of small rebuffer cells on the combiner's pixel path (21 of them,

@@ -1,5 +1,21 @@
 set block [ord::get_db_block]
 
+# The ring return to partition 0 runs down the 20 um west margin, whose
+# vertical tracks it fills, and the pin fields above the partitions are
+# crowded. Global routing ends with about 140 of 1.2 million edges over
+# capacity (runs top-r1, top-r2), which are left to the detailed router. The
+# flow's incremental routes take no arguments, so every global route here
+# is allowed to finish with them.
+if {[info commands ::global_route_default] eq ""} {
+  rename ::global_route ::global_route_default
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::global_route_default {*}$args
+  }
+}
+
 # The partitions' abstracts carry no antenna values, so a top net that ends
 # on a partition input, or that a partition output drives into a top gate,
 # can break the antenna rule in the GDS while check_antennas passes. Each
@@ -70,8 +86,20 @@ foreach part [$block getInsts] {
 }
 puts "antenna guard: $::antenna_guard_count diodes"
 
-# The diodes at the ring pins, halfway up the partitions' side edges, find
-# their nearest rows up to 600 um away, as the placement's buffers there do.
+# The diodes and the repair's buffers on the ring nets, halfway up the
+# partitions' side edges, find their nearest rows in the strip, up to the
+# partitions' height away (at 1,000 um, 15 repeaters on the ring nets were
+# left unplaced in run top-r2). The flow legalizes after each repair at
+# global route without arguments, so its legalizer gets that reach here.
+if {[info commands ::detailed_placement_default] eq ""} {
+  rename ::detailed_placement ::detailed_placement_default
+  proc ::detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {2000 2000}
+    }
+    ::detailed_placement_default {*}$args
+  }
+}
 global_connect
-detailed_placement -max_displacement {1000 1000}
+detailed_placement
 check_placement
