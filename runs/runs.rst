@@ -154,7 +154,7 @@ swb_part-views`` into the partition's results folder.
      - df6d285
    * - top-r2
      - swb, routed views of part-r9
-     - global route; detailed route running
+     - clock tree (global route stopped, GRT-0232)
      - -1.40 (scan_en, flow mode only)
      - -1.6
      - +0.06
@@ -164,7 +164,7 @@ swb_part-views`` into the partition's results folder.
      - this commit
    * - part-r10
      - swb_part, 1,670 x 1,682.1 um, ring pins raised
-     - detailed route, sign-off running
+     - sign-off stopped (bank clock nets broken)
      - 0.000 (clock tree)
      - 
      - +0.06 (clock tree)

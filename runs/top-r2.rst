@@ -30,7 +30,7 @@ only in the flow's mode: the sign-off modes hold ``scan_en`` at a constant.
 Global route
 ------------
 
-Three attempts stopped in the global route stage:
+Four attempts stopped in the global route stage:
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,10 @@ Three attempts stopped in the global route stage:
      - the incremental route around the flow's power recovery; every
        global route of the top now finishes with its overflow, which is
        left to the detailed router
+   * - 4
+     - GRT-0232 after 28 minutes
+     - the incremental route after the flow's antenna repair (125 diodes)
+       found the congestion too high even with that leave
 
 The global route leaves 139 edges over capacity, mostly vertical in the
 west margin, as in top-r1:
@@ -61,7 +65,9 @@ west margin, as in top-r1:
 
    Total          1194529        331760           27.77%             2 /  6 / 139
 
-The fourth attempt was routing when this record was written. Skipping the
+The overflow itself has to go. Its main part is the ring return, which
+the raised ring pins of run part-r10 shorten, and the rest lies in the pin
+fields above partitions 1 and 2. Skipping the
 repairs at global routing leaves the slew and capacitance misses that they
 would have mended (10 and 26 nets in attempt 1) to the sign-off's
 electrical check, and the setup and hold slack at global routing is not

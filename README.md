@@ -14,9 +14,9 @@ on its own clock.
 
 The design is **not signed off**. The partition is routed, streamed to GDS
 and through the whole sign-off run, with its open items listed below. The
-top has its scan chains, its clock spine and a global route, and its
-detailed route was running at this landing; its sign-off run has not been
-made.
+top has its scan chains and its clock spine, but four attempts at its
+global route stage stopped on congestion (run top-r2), so it has no routed
+database, GDS or sign-off run yet.
 
 RTL is frozen at commit 1360493, the last change to `rtl/`. From here on an
 RTL change needs a reason from a report, a review or a failing test, named
@@ -73,9 +73,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's detailed route, GDS, whole sign-off run, flat timing and IR and
+- The top's routing, GDS, whole sign-off run, flat timing and IR and
   current density. The top's global route leaves 139 edges over capacity,
-  mostly the ring return in the 20 um west margin.
+  mostly the ring return in the 20 um west margin, and the incremental
+  route after antenna repair stops there (GRT-0232). The raised ring pins
+  of run part-r10 shorten that run from 850 to about 300 um.
 - The partition's last setup and hold misses and its electrical misses
   (two port-driving flops over 300 fF, scan inputs without a port buffer).
   The ECO stage that mends them on the routed database is not written yet.
@@ -101,6 +103,9 @@ Known weaknesses:
 - The bank and IQ SRAM Liberty files state the read-data load limit as
   6.4e-14 in a picofarad library. The flow reads corrected copies (0.064 pF)
   made under `build/lib`; sign-off holds those pins to the design's 0.3 pF.
+
+CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
+empty HOME in 28 minutes at 4 threads, on commit cdf83c2.
 
 ## Use
 
