@@ -245,12 +245,12 @@ check-scan-swb_part: build/swb_part/stamps/final.done
 check-scan-swb: build/swb_part/stamps/final.done build/swb/stamps/final.done
 	$(PYTHON) scripts/scan_shift.py swb
 
-# Each level's layout is read as the ECO stage extracted it, with the
-# corner's capacitance.
-check-flat-timing: build/swb_part/stamps/final.done build/swb/stamps/final.done
-	$(PYTHON) scripts/flat_timing.py --out build/flat_timing \
-	  --part-spef $(call results,swb_part)/5_4_eco_{corner}.spef \
-	  --top-spef $(call results,swb)/5_4_eco_{corner}.spef
+# Each level is read as its sign-off run exported and extracted it, so that
+# the netlist holds the antenna diodes that the parasitics name. The flow's
+# own netlist leaves them out, which dropped the wire of every net with a
+# diode (hold -0.279 ns at partition 3's bank pins, runs part-e1 and top-r4).
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py --out build/flat_timing
 
 # The band is the specification's 52% with half a point either side.
 check-utilization: build/swb_part/stamps/final.done

@@ -9,8 +9,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
-PART_RESULTS = REPO / "build/swb_part/flow/results/ihp-sg13g2/swb_part/base"
-TOP_RESULTS = REPO / "build/swb/flow/results/ihp-sg13g2/swb/base"
+SIGNOFF = REPO / "build/signoff"
+CORNER_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 
@@ -19,12 +19,15 @@ def arguments():
     parser = argparse.ArgumentParser(
         description="Setup and hold of swb with the partition's netlist and SPEF "
                     "linked into u_part0 to u_part3, in each mode at each corner.")
-    parser.add_argument("--top-netlist", default=str(TOP_RESULTS / "6_final.v"))
-    parser.add_argument("--part-netlist", default=str(PART_RESULTS / "6_final.v"))
-    parser.add_argument("--top-spef", default=str(TOP_RESULTS / "6_final.spef"),
-                        help="{corner} in the path is replaced by slow or fast")
-    parser.add_argument("--part-spef", default=str(PART_RESULTS / "6_final.spef"),
-                        help="{corner} in the path is replaced by slow or fast")
+    # The sign-off run's netlists keep the antenna diodes that its SPEF names;
+    # the flow's 6_final.v leaves them out, which drops the wire of every net
+    # with a diode.
+    parser.add_argument("--top-netlist", default=str(SIGNOFF / "swb/layout/final.v"))
+    parser.add_argument("--part-netlist", default=str(SIGNOFF / "swb_part/layout/final.v"))
+    parser.add_argument("--top-spef", default=str(SIGNOFF / "swb/parasitics/{corner_name}.spef"),
+                        help="{corner} is replaced by slow or fast, {corner_name} by the full name")
+    parser.add_argument("--part-spef", default=str(SIGNOFF / "swb_part/parasitics/{corner_name}.spef"),
+                        help="{corner} is replaced by slow or fast, {corner_name} by the full name")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--ideal-clocks", action="store_true",
@@ -49,8 +52,8 @@ def run_section(args, mode, corner):
         "FLAT_OUT": str(out),
         "FLAT_TOP_NETLIST": os.path.abspath(args.top_netlist),
         "FLAT_PART_NETLIST": os.path.abspath(args.part_netlist),
-        "FLAT_TOP_SPEF": os.path.abspath(args.top_spef.format(corner=corner)),
-        "FLAT_PART_SPEF": os.path.abspath(args.part_spef.format(corner=corner)),
+        "FLAT_TOP_SPEF": os.path.abspath(args.top_spef.format(corner=corner, corner_name=CORNER_NAMES[corner])),
+        "FLAT_PART_SPEF": os.path.abspath(args.part_spef.format(corner=corner, corner_name=CORNER_NAMES[corner])),
         "FLAT_IDEAL_CLOCKS": "1" if args.ideal_clocks else "0",
         "FLAT_CLK_PERIOD": "" if args.clk_period is None else str(args.clk_period),
         "FLAT_MIN_ANNOTATED": str(args.min_annotated),

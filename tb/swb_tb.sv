@@ -66,9 +66,9 @@ module swb_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic smp_valid = 1'b0;
   logic [447:0] smp_data = '0;
   logic tx_trig;
@@ -1666,7 +1666,14 @@ module swb_tb;
     shadow_reset();
 
     // power-on reset of both domains
-    #400.0;
+    // Both resets fall after time zero. Held low from the start, they gave an
+    // asynchronous clear no edge in simulation, and registers behind a closed
+    // clock gate kept their random start values (runs with random initial
+    // state).
+    #120.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #280.0;
     armed = 1'b1;
     #100.0;
     ring_rst_n = 1'b1;
