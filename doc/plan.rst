@@ -310,13 +310,15 @@ unpipelined acquisition broadcast east. The short arm (x 0 to 1,730, from
 the strip to the top of the die) holds the two IQ SRAMs along its north edge
 with their pins facing south and the top's logic below them. The scheduler
 and read-out lie at the west edge, the combiner and demodulator toward the
-inside corner. The transmit, read-out, ring, clock, reset and test ports
-leave on the short arm's west edge. The sample bus enters from the notch
-edges in the capture block's channel order: channels 0 to 7 on the notch's
-west edge near its foot, channels 8 to 31 on its south edge above their
-partitions. ``smp_valid`` enters at the middle of the notch's south edge,
-halfway between the gaps of partitions 0 and 3, so that its longest run to
-a partition is half the row (run top-p2).
+inside corner. The placer draws each of the combiner's FIFOs toward its
+partition, so the combiner's sum is pipelined (see Timing budgets). The
+transmit, read-out, ring, clock, reset and test ports leave on the short
+arm's west edge. The sample bus enters from the notch edges in the capture
+block's channel order: channels 0 to 7 on the notch's west edge near its
+foot, channels 8 to 31 on its south edge above their partitions.
+``smp_valid`` enters at the middle of the notch's south edge, halfway
+between the gaps of partitions 0 and 3, so that its longest run to a
+partition is half the row (run top-p2).
 
 A partition is 1,670 um wide, set by two banks of 784.48 um and the 80 um
 feedthrough gap between them. Banks 0 and 1 (half A) lie along its north
@@ -429,7 +431,12 @@ uncertainty.
 Inside the levels, the paths named in the review are these. The IQ read data
 is registered under each IQ SRAM's pins, leaving about 1.5 ns after the
 6.77 ns clock-to-output with OCV; the read-out's skid buffer covers the two
-cycles of latency. The bank read data is registered the same way. The fetch
+cycles of latency. The bank read data is registered the same way. The
+combiner registers its four FIFO heads as it pops them, adds them in pairs
+in the next cycle and the two pair sums in the cycle after. The four-input
+sum in one cycle took 8.8 ns after placement, and the FIFO read with a pair
+sum 7.8 ns (runs top-r4, top-r5). The extra cycle adds one to the frame
+time (1,249 cycles in the workload run). The fetch
 loop has about 3.5 ns of slack in the plan. The delay generator's loop
 closes in about 4 ns with parallel candidates.
 
@@ -445,6 +452,11 @@ database. It extracts the layout with each corner's capacitance, as
 sign-off does, buffers the ports that meet logic directly, repairs slew,
 capacitance and fanout, then setup to 0.1 ns and hold to 0.06 ns. Only the
 new and resized cells are legalized, and only their nets are routed again.
+At the top, whose new nets are long, the ECO repairs capacitance with a
+margin of 40% instead of 10%, takes out runs of more than four new buffers
+that its setup repair strings together, and puts a diode beside each input
+on a changed net, since the router refused the guides of the flow's antenna
+repair there.
 
 Power
 -----

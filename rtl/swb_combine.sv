@@ -123,19 +123,41 @@ module swb_combine (
     end
   end
 
-  // sum and marker check
-  logic [25:0] sum;
-  logic        mismatch;
+  // pair sums and marker check
+  // The four heads are added in pairs in a cycle of their own. Their sum in
+  // one cycle missed setup by 0.9 to 1.2 ns on the routed top (runs top-r4,
+  // top-r5).
+  logic             mismatch;
+  logic             pair_valid;
+  logic [PS_BITS:0] pair [2];
+  logic [1:0]       pair_marker;
+  logic             pair_mismatch;
 
   always_comb begin
-    sum = 26'd0;
     mismatch = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      sum = sum + 26'(signed'(popped[k][PS_BITS-1:0]));
+    for (int k = 1; k < 4; k++) begin
       mismatch = mismatch || popped[k][PS_BITS+1:PS_BITS] != popped[0][PS_BITS+1:PS_BITS];
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= popped_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      pair[p] <= (PS_BITS + 1)'(signed'(popped[2 * p][PS_BITS-1:0]))
+               + (PS_BITS + 1)'(signed'(popped[2 * p + 1][PS_BITS-1:0]));
+    end
+    pair_marker <= popped[0][PS_BITS+1:PS_BITS];
+    pair_mismatch <= mismatch;
+  end
+
+  // pixel sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
@@ -144,16 +166,16 @@ module swb_combine (
       marker_error <= 1'b0;
       half_free <= 1'b0;
     end else begin
-      pixel_valid <= popped_valid;
-      pixel_line_end <= popped_valid && popped[0][PS_BITS];
-      pixel_frame_end <= popped_valid && popped[0][PS_BITS+1];
-      marker_error <= popped_valid && mismatch;
-      half_free <= popped_valid && popped[0][PS_BITS+1];
+      pixel_valid <= pair_valid;
+      pixel_line_end <= pair_valid && pair_marker[0];
+      pixel_frame_end <= pair_valid && pair_marker[1];
+      marker_error <= pair_valid && pair_mismatch;
+      half_free <= pair_valid && pair_marker[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    pixel_data <= sum;
+    pixel_data <= 26'(signed'(pair[0])) + 26'(signed'(pair[1]));
   end
 
 endmodule

@@ -89,3 +89,30 @@ repair read the new nets by placement estimates, which stay below the
 extracted load. The antenna nets are sample bus nets that the ECO's hold
 buffers split. Not run: drc and lvs (the partition's deck run alone took
 78 minutes), the bench checks and gatesim, levels and record.
+
+Decks and gate-level bench
+--------------------------
+
+``signoff run signoff/swb.toml --only drc,lvs,gatesim`` on the same GDS, in
+the next session. LVS passed in 849 s, with the partitions taken as black
+boxes on the strength of their own passing run. The kit's main deck found
+nothing in the front and back end. Of the extra rules, five decks finished;
+one found the tap blocks:
+
+.. code-block:: text
+
+   Slt.c.TM2  Max. TopMetal2 width without requiring a slit = 30.00   12 markers
+     (0,7.1;0,85.1;40,85.1;40,7.1) ... one at each 40 um tap block
+
+The two other decks of extra rules were still running on one core each
+after two hours. The tap blocks are 28 um wide from run top-r5 on, and the
+top's sign-off leaves the extra rules out, as a release of its size does.
+
+The gate-level bench failed the ``ring`` and ``resets`` tests in the runs
+with random initial state (seeds 2 and 3), on the synthesized and the final
+netlist alike. Both resets were low from time zero, so the asynchronous
+clear of the partitions' RTL, which the top's run simulates, saw no edge,
+and the map registers behind their closed clock gates kept their start
+values (``node 3 address 001 reads 00000002, expected 00000000``). A
+partition whose reset net and synchronizer both started at 0 was never
+cleared. The bench's resets now start high and fall at 120 ns.

@@ -162,9 +162,74 @@ foreach net [$block getNets] {
 }
 
 # The routed wires load some port flops beyond what placement estimated
-# (339 fF on a chain's last flop, against 300 fF, in run part-r9).
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+# (339 fF on a chain's last flop, against 300 fF, in run part-r9). A level
+# whose new nets are long can ask for a wider capacitance margin, since
+# those nets are estimated from placement.
+set cap_margin 10
+if {[env_var_exists_and_non_empty ECO_CAP_MARGIN]} {
+  set cap_margin $::env(ECO_CAP_MARGIN)
+}
+repair_design -slew_margin 10 -cap_margin $cap_margin -match_cell_footprint
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
+
+# Setup repair can string new buffers one after another on a side path and
+# then read that path as met (52 in a row on the combiner's sum, -0.89 ns at
+# sign-off, run top-r4). Where a level sets a limit, longer runs of new
+# buffers are taken out again and setup is repaired once more without
+# buffering.
+proc new_buffer {inst} {
+  if {$inst eq "NULL" || [info exists ::master_before([$inst getName])]} {
+    return 0
+  }
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc next_buffer {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set loads [lmap term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    $term getInst
+  }]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] || ![new_buffer [lindex $loads 0]]} {
+    return NULL
+  }
+  return [lindex $loads 0]
+}
+
+if {[env_var_exists_and_non_empty ECO_BUFFER_CHAIN_LIMIT]} {
+  set followers {}
+  foreach inst [$block getInsts] {
+    if {[new_buffer $inst]} {
+      set next [next_buffer $inst]
+      if {$next ne "NULL"} {
+        dict set followers [$next getName] 1
+      }
+    }
+  }
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![new_buffer $inst] || [dict exists $followers [$inst getName]]} {
+      continue
+    }
+    set chain [list [$inst getName]]
+    for {set next [next_buffer $inst]} {$next ne "NULL"} {set next [next_buffer $next]} {
+      lappend chain [$next getName]
+    }
+    if {[llength $chain] > $::env(ECO_BUFFER_CHAIN_LIMIT)} {
+      puts "eco: chain of [llength $chain] new buffers from [lindex $chain 0] taken out"
+      lappend chained {*}$chain
+    }
+  }
+  # remove_buffers with no names would strip every buffer, the clock tree too
+  if {[llength $chained]} {
+    remove_buffers {*}[lmap name $chained {sta::find_instance $name}]
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -skip_buffering
+  }
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 
 # Only new and resized cells are legalized. The others are locked, so the
@@ -182,6 +247,73 @@ foreach inst [$block getInsts] {
 }
 # New cells beside the top's ports find their rows up to the margin away.
 detailed_placement -max_displacement {2000 2000}
+
+# A level can ask for a diode beside each input on a long net that the
+# repairs changed, placed once the new cells have their rows. The top's nets
+# from the notch to the partitions broke the antenna rule once hold buffers
+# split them (26 nets, run top-r4), and the flow's antenna repair left guides
+# that the router refused there.
+if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set min_length [expr {$::env(ECO_DIODE_MIN_LENGTH) * [$block getDbUnitsPerMicron]}]
+  set changed_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed [expr {![info exists master_before($name)]
+      || $master_before($name) ne [[$inst getMaster] getName]}]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set key $name/[[$term getMTerm] getName]
+      if {$changed || ![info exists net_before($key)] || $net_before($key) ne [$net getName]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  set diode_count 0
+  dict for {name net} $changed_nets {
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length < $min_length} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      set box [$term getBBox]
+      set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diode_count]]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+  puts "eco: $diode_count diodes on [dict size $changed_nets] changed nets"
+
+  # only the diodes move now
+  set held {}
+  foreach inst $new_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {2000 2000}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

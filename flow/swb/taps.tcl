@@ -1,6 +1,6 @@
 # supply taps
 # Each rail is fed at six TopMetal2 taps, at the five outer corners of the L and at its inside
-# corner. A tap is a 40 um block that joins two straps of its rail across the strap of the
+# corner. A tap is a 28 um block that joins two straps of its rail across the strap of the
 # other rail between them, which is cut back there, so that a tap's current enters two straps
 # at once. The two rails' blocks stand side by side along the straps.
 # ORFS sources this file inside a procedure, so the procedures share namespace variables
@@ -8,7 +8,8 @@ namespace eval swb_taps {
   variable block [ord::get_db_block]
   variable dbu [$block getDbUnitsPerMicron]
   variable top_metal [[ord::get_db_tech] findLayer TopMetal2]
-  variable tap_width 40.0
+  # TopMetal2 wider than 30 um needs slits (Slt.c.TM2, on the 40 um blocks of run top-r4)
+  variable tap_width 28.0
   variable tap_gap 4.0
   variable spacing 2.0
 }
