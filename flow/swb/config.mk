@@ -81,6 +81,11 @@ export CTS_HOOK_FILES = $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl \
 # paths.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_global_route.tcl
+# The incremental route after the flow's antenna repair at global route ran
+# on for over ten minutes without output when the first route had left 155
+# edges over capacity at the strip's inside corner (run top-r5). Antennas are
+# repaired after detailed routing instead, and by the ECO's diodes.
+export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_LAYERS_TCL = $(FLOW_LEVEL)/global_route_layers.tcl
 
 # Timing repair strings chains of small rebuffer cells on the combiner's pixel path (21 of them,
