@@ -192,6 +192,16 @@ swb_part-views`` into the partition's results folder.
      - 0
      - 1,081,589
      - 4ef53e2
+   * - part-e2
+     - swb_part, part-e1 rebuilt from the checkout
+     - whole sign-off
+     - +0.003
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 1,081,629
+     - 06a2300
    * - top-r3
      - swb, routed views of part-r11
      - detailed route, trial sign-off

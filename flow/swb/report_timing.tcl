@@ -2,7 +2,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(SWB_STAGE)
 set sdc [expr {[file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "3_place.sdc"}]
 load_design $stage.odb $sdc
-estimate_parasitics -placement
+
+# the routed top is read with the sign-off run's extraction of its corner
+if {[info exists ::env(SWB_SPEF)]} {
+  read_spef $::env(SWB_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 report_worst_slack -max
 report_tns
