@@ -222,3 +222,13 @@ swb_part-views`` into the partition's results folder.
      - 
      - 482,970
      - 4ef53e2
+   * - top-r5
+     - swb, views of part-e2, combiner's sum pipelined
+     - detailed route and antenna repair; ECO routing
+     - -0.495
+     - -1.31
+     - -0.194
+     - 155
+     - 0
+     - 
+     - 06a2300

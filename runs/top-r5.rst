@@ -1,0 +1,129 @@
+top-r5: the top rebuilt with the combiner's sum pipelined
+=========================================================
+
+``make swb-handoff`` from synthesis, 8 threads, flow and RTL of commit
+06a2300, with the combiner's pair sums, 28 um tap blocks and the top's ECO
+settings. The attempts below ran on the views of run part-e1. The build
+machine was then replaced, and the run was repeated from synthesis on the
+views of run part-e2, which equal them. The figures from "Route" on are from
+that repeat.
+
+Cause
+-----
+
+The setup miss of run top-r4 (-0.892 ns at ``u_combine.pixel_data[1]``)
+had two parts. The ECO's setup repair had strung 52 rebuffer cells in a
+row on a side path of the sum (5.5 ns), and the four-input sum itself
+missed by 0.37 ns before the ECO with ideal clocks. The placer had drawn
+each of the combiner's FIFOs toward its partition, so the pop registers lay
+from x 995 to 4,985 um and the sum crossed up to 4 mm.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - outcome
+   * - 1
+     - the combiner's cells in a placement region at the inside corner
+     - the global placer diverged (GPL-0305): it counted 3.26 mm2 of fixed
+       cells in a 0.32 mm2 region and set its density to -0.04
+   * - 2
+     - the combiner's registers moved after global placement into a box
+       800 x 390 um at the corner
+     - its gates stayed along the strip; -1.17 ns at placement
+   * - 3
+     - the registers and the gates of their fan-in moved (8,061 cells)
+     - -1.16 ns after the tree: the sum alone took 8.8 ns of 40 gate levels,
+       with the cells together
+   * - 4
+     - RTL: heads added in pairs at the pop, pair sums in the next cycle
+     - -0.46 ns after the tree on the FIFO read with a pair sum (7.8 ns);
+       global route over capacity in the box
+   * - 5
+     - RTL: heads registered at the pop, pairs added in the next cycle,
+       pair sums in the cycle after; box 1,300 um wide
+     - global route still over capacity in the box; scheduler paths
+       displaced by it (-0.62 ns)
+   * - 6
+     - the same RTL with no box
+     - -0.22 ns after the tree on one scan output, every functional path
+       met; global route 155 edges over capacity at the strip's inside
+       corner; the incremental route after the flow's antenna repair gave
+       no output for over ten minutes
+   * - 7
+     - the flow's antenna repair at global route left out
+     - this run
+
+The box and the region were dropped. The RTL of attempt 6 stands: one
+cycle more from the pop to the pixel, frame time 1,249 cycles in the
+workload run (1,248 before).
+
+.. code-block:: text
+
+   clock balance: partitions 5.809 ns (insertion 2.061), other registers 5.773 ns,
+     partition 3 5.824 strip 5.766, partition 2 5.814 strip 5.794,
+     partition 1 5.801 strip 5.813, partition 0 5.799 strip 5.771, 0 buffers added
+   Metal3  284703  115180  40.46%   2 / 0 / 60
+   Metal5  523632  128484  24.54%   3 / 0 / 50
+   Total  1330765  315337  23.70%   5 / 4 / 155
+
+Route
+-----
+
+Global route left 155 edges over capacity at the strip's inside corner,
+as in attempt 6. The detailed route converged to no violation in about
+40 minutes. The flow's antenna repair after it then took two rounds, each
+followed by a detailed route of 15 to 40 minutes that again ended with no
+violation, so the route stage took nearly two hours:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 116 antenna violations.
+   [INFO GRT-0015] Inserted 182 diodes.
+   [INFO ANT-0002] Found 4 net violations.
+   [INFO GRT-0015] Inserted 5 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+
+The routed database read with the corner's extraction, in the functional
+mode:
+
+.. code-block:: text
+
+   eco: timing of 5_3_fillcell.odb
+   worst slack max -0.49
+   worst slack min -0.19
+   tns max -1.31
+
+The worst setup endpoint is ``u_combine.pair[0][46]`` (-0.495 ns, 31
+endpoints), and the worst hold endpoint a scan input of a combiner FIFO
+entry (-0.194 ns).
+
+ECO
+---
+
+.. code-block:: text
+
+   [INFO RSZ-0036] Found 652 capacitance violations.
+   [INFO RSZ-0038] Inserted 419 buffers in 667 nets.
+   [INFO RSZ-0051] Resized 38 instances: 38 up, 0 up match, 0 down, 0 VT
+   eco: chain of 12 new buffers from rebuffer14006 taken out
+   [INFO RSZ-0032] Inserted 107 hold buffers.
+   eco: 1516 diodes on 1224 changed nets
+   eco: 612 new or resized cells, 1226 nets to route again
+
+The capacitance repair with its 40% margin made five times the buffers of
+run top-r4, and the diodes on every changed net added 1,516 cells. The
+detailed route of the changed nets fell from 4,246 violations to 854 in 20
+iterations, about 2.5 minutes each. A second ECO with diodes on nets of
+200 um and more only (812 diodes), run beside it in a build folder of its
+own at 7 threads, followed the same course (4,204, 3,804, 2,204), so the
+diodes are not what holds the router back; the capacitance buffers in the
+inside corner, where global route was already over capacity, are the
+likelier cause.
+
+When this record was written both routes were still running, so the top
+of this run has no finished database, GDS or sign-off run yet.

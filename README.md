@@ -12,45 +12,56 @@ on its own clock.
 
 ![The routed top with its four partitions (run top-r4)](runs/swb_routed.png)
 
-The design is **not signed off**. Both levels are routed, repaired by an
-ECO stage on their routed databases and streamed to GDS. The partition has
-been through the whole sign-off run, which left only one antenna net and
-the locked cell ceiling open, and the top through its logic, layout and
-timing checks; what each left open is listed below and in
-`signoff/pending`. The figures of the partition's whole run are recorded
-in `runs/signoff.csv`.
+The design is **not signed off**. The partition has been rebuilt from the
+checkout and through the whole sign-off run (run part-e2), which leaves only
+one antenna net and the locked cell ceiling open. The top has been through
+its logic, layout and timing checks on the design before the combiner's sum
+was pipelined (run top-r4), and its decks and gate-level bench in a second
+run on the same GDS. With the pipelined sum the top is routed with no router
+violation and no antenna net (run top-r5), but its ECO had not finished
+routing when these figures were taken, so the top has no GDS of the current
+RTL and no sign-off run on it. What each run left open is listed below and
+in `signoff/pending`. The partition's figures are recorded in
+`runs/signoff.csv`.
 
-RTL is frozen at commit 1360493, the last change to `rtl/`. From here on an
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+RTL was frozen at commit 1360493. One change followed, with its reason from
+a report named in its commit: the combiner's sum of its four FIFO heads was
+split over two more cycles (commit a9288f8), since the top of run top-r4
+missed setup by 0.892 ns on it. An RTL change needs such a reason from here
+on.
 
 ## Targets and results
 
 Figures name the run that made them; the runs are recorded in `runs/`.
-Partition figures are from run part-e1 (the ECO on run part-r11, flow of
-commit 4ef53e2, whole sign-off run), top figures from run top-r4 (flow of
-commit 4ef53e2, sign-off without drc, lvs and gatesim), bench figures from commit
-c018e41.
+Partition figures are from run part-e2 (flow and RTL of commit 06a2300,
+whole sign-off run), top figures from run top-r4 (flow of commit 4ef53e2,
+combiner before its pipelining) unless run top-r5 (commit 06a2300) is named,
+bench figures from commit 06a2300.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.003 ns in both modes; top -0.892 ns on 5 endpoints (the combiner's pixel sum); flat -0.889 ns | part-e1, top-r4 |
-| hold, every corner | 50 ps uncertainty | partition +0.027 ns; top +0.052 ns; flat -0.279 ns at a bank data pin of partition 3 (slow corner) | part-e1, top-r4 |
-| frame completion, 8 lanes | at most 1,600 cycles | 1,248 cycles in the workload run, 1,405 in the 32-line conflict run | bench |
-| partition utilization | 52% on the routed database | 52.04% at 1,670 x 1,682.1 um | part-e1 |
-| cells, partition | 17,000 planned, ceiling 34,000 (1.5 times in the netlist) | 53,556 logic cells synthesized, 70,510 routed | part-e1 |
+| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.003 ns in both modes; top -0.892 ns on 5 endpoints (the combiner's pixel sum); routed top with the pipelined sum -0.495 ns before its ECO; flat -0.892 ns | part-e2, top-r4, top-r5 |
+| hold, every corner | 50 ps uncertainty | partition +0.027 ns; top +0.052 ns; routed top with the pipelined sum -0.194 ns before its ECO; flat -0.006 ns at `rd_data[39]` | part-e2, top-r4, top-r5 |
+| frame completion, 8 lanes | at most 1,600 cycles | 1,249 cycles in the workload run, 1,406 in the 32-line conflict run | bench |
+| partition utilization | 52% on the routed database | 52.04% at 1,670 x 1,682.1 um | part-e2 |
+| cells, partition | 17,000 planned, ceiling 34,000 (1.5 times in the netlist) | 53,556 logic cells synthesized, 70,514 placed | part-e2 |
 | cells, top's own logic | 14,000 planned, ceiling 28,000 | 15,484 synthesized (size check passes) | top-r4 |
-| slew, capacitance, fanout | Liberty and SDC limits | partition met; top 65 pins over 300 fF at the slow corner | part-e1, top-r4 |
-| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | partition met; top one register clock pin at 155.6 ps (typical corner) | part-e1, top-r4 |
-| clock balance, top | partitions' registers with the top's | the spine's five groups within 0.08 ns at the slow corner | top-r4 |
+| slew, capacitance, fanout | Liberty and SDC limits | partition met; top 65 pins over 300 fF at the slow corner | part-e2, top-r4 |
+| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | partition met; top one register clock pin at 155.6 ps (typical corner) | part-e2, top-r4 |
+| clock balance, top | partitions' registers with the top's | the spine's five groups within 0.06 ns at the slow corner | top-r5 |
 | static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added, VDD 2.85 mV (0.24%), VSS 2.61 mV (0.22%) at 1.25 times peak (partition 1.25 mV, top 1.59 mV on VDD) | part-e1, top-r4 |
 | current density on straps and vias | under 70% of the limit at 1.25 times peak power | partition: worst strap a Metal1 rail at 22.1%, worst via Via3 at 5.7%; top: worst strap a Metal1 rail at 20.5%, worst via TopVia1 at 8.0% | part-e1, top-r4 |
-| power | peak, every SRAM accessed each cycle | partition 63.2 mW, top's own 42.2 mW | part-e1, top-r4 |
-| antennas | none over the rule | partition 1 net (a scan input, ratio 251); top 26 sample-bus nets (ratio up to 288) | part-e1, top-r4 |
-| DRC and LVS | kit decks, no waiver | partition DRC and LVS pass; top not run | part-e1 |
-| scan | 4 + 1 chains a level, 25 at the top | all 30 chains shift on the final netlists | part-e1, top-r4 |
-| coverage | 90% of lines and branches | passes at both levels | part-e1 |
-| mutants | 26 of 30 and 14 of 20 | passes at both levels | part-e1 |
+| power | peak, every SRAM accessed each cycle | partition 63.2 mW, top's own 42.2 mW | part-e2, top-r4 |
+| antennas | none over the rule | partition 1 net (a scan input, ratio 251); top 26 sample-bus nets (ratio up to 288); routed top with the pipelined sum none before its ECO | part-e2, top-r4, top-r5 |
+| DRC and LVS | kit decks, no waiver | partition DRC and LVS pass; top LVS passes and the main DRC deck is clean, the extra rules found the 40 um tap blocks (now 28 um) | part-e2, top-r4 |
+| gate-level bench | the bench on the netlists | partition passes; top failed with both resets low from time zero, since changed | part-e2, top-r4 |
+| scan | 4 + 1 chains a level, 25 at the top | the partition's 5 chains shift on its final netlist; all 30 on run top-r4's | part-e2, top-r4 |
+| coverage | 90% of lines and branches | partition 99.3% of lines, 99.2% of branches; passes at the top | part-e2, CI |
+| mutants | 26 of 30 and 14 of 20 | passes at both levels | part-e2, CI |
+
+The IR and current-density figures of the partition are those of run
+part-e1, whose database run part-e2 rebuilt with the same figures; its
+script was not run again on part-e2.
 
 ## What is closed and what is open
 
@@ -71,43 +82,40 @@ Closed:
 - Clock trees: banks and IQ SRAMs hung on the register tree, the top's
   spine balanced against the partitions' views (`flow/swb/clock_spine.tcl`,
   `clock_balance.tcl`).
-- The partition at the 52% outline (run part-r11) and its ECO (run
-  part-e1): setup, hold, slew, capacitance and port buffers met at every
-  corner in both modes.
+- The partition at the 52% outline with its ECO, rebuilt from the checkout
+  (run part-e2): setup, hold, slew, capacitance, DRC, LVS and the
+  gate-level bench met at every corner in both modes.
 - The ECO stage on the routed database (`make LEVEL-eco`,
   `flow/common/eco.tcl`), run at both levels.
-- The top routed with no overflow and no router violation (runs top-r3,
-  top-r4).
+- The top with the pipelined combiner routed with no router violation and
+  no antenna net before its ECO (run top-r5).
 - Own checks: four-state simulation after reset, scan shift, flat timing,
   utilization, IR at 1.25 times peak with current density
   (`scripts/`), each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending`):
 
-- Top setup: the combiner's pop of its four FIFOs into the pixel sum misses
-  by 0.892 ns on 5 endpoints after the ECO's sizing.
-- Top capacitance: 65 pins over 300 fF at the slow corner, mostly
-  ring-clock tree buffers and the partitions' scan outputs on their runs to
-  the west edge. The ECO estimates its new nets from placement, which reads
-  less than the extracted load.
-- Antennas: 26 sample-bus nets at the top, split by the ECO's hold buffers,
-  and one scan input of the partition at its new port buffer. The top's ECO
-  takes no antenna round, because the router refused the guides that the
-  antenna repair left (DRT-0352, run top-r4).
-- Top clock slew: one register clock pin at 155.6 ps at the typical corner.
-- Flat timing across the hierarchy: hold -0.279 ns slow and -0.166 ns fast
-  at bank data pins of partition 3, which the partition alone meets. At
-  the top its clock pin sees 0.02 ns of slew from the spine's buffer,
-  against 0.52 ns from the `sg13g2_buf_2` that its own constraints
-  assume; the fix is not made yet.
-- The top's DRC, LVS and gate-level bench are not run: the partition's DRC
-  deck alone takes over an hour, and the top holds four partitions.
+- The top's ECO on run top-r5: its capacitance repair buffered 667 nets,
+  and the detailed route of the changed nets had come down only from 4,246
+  to under 800 violations after 20 iterations when these figures were
+  taken. The top's GDS, views and sign-off of the current RTL wait on it.
+- Top setup: -0.495 ns on 31 endpoints of the combiner's pair sums on the
+  routed top before its ECO (run top-r5); -0.892 ns on the unpipelined sum
+  after the ECO of run top-r4.
+- Top capacitance: 65 pins over 300 fF at the slow corner (run top-r4),
+  mostly ring-clock tree buffers and the partitions' scan outputs on their
+  runs to the west edge.
+- Antennas: one scan input of the partition at its new port buffer; 26
+  sample-bus nets at the top of run top-r4, split by its ECO's hold buffers.
+- Top clock slew: one register clock pin at 155.6 ps at the typical corner
+  (run top-r4).
+- Flat timing across the hierarchy: setup -0.892 ns on the top's combiner
+  path and hold -0.006 ns at a read-out output (runs part-e1, top-r4).
+- The top's decks and gate-level bench have not run on the current RTL.
+  The top's configuration leaves the kit's extra DRC rules out, since two
+  of their decks ran over two hours on the top's GDS (run top-r4).
 - The partition is about three times its planned cell count (design review,
   A1), so the sign-off `size` check fails against the locked ceiling.
-- The top was placed and routed on the partition's views of the sixth ECO
-  attempt; its ECO and sign-off read the views of the seventh, whose
-  abstract is the same (run top-r4). A clean build makes the top on the
-  last views.
 
 Known weaknesses:
 
@@ -128,11 +136,15 @@ Known weaknesses:
 - OpenROAD's extractor reorders every wire of a database, after which the
   detailed router no longer takes kept wires as routed, so the ECO extracts
   in sessions of its own (run part-e1).
+- The top's global route leaves 155 edges over capacity at the strip's
+  inside corner, where the combiner now lies (run top-r5). The detailed
+  route resolves them, but the flow's antenna repair at global route is
+  left out, since its incremental route did not finish.
 - Stage stamps hash the flow's settings and the files they name, not the
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME in 23 minutes at 4 threads, on commit 4ef53e2.
+empty HOME in 17 minutes at 4 threads, on commit 06a2300.
 
 ## Use
 
