@@ -127,3 +127,8 @@ likelier cause.
 
 When this record was written both routes were still running, so the top
 of this run has no finished database, GDS or sign-off run yet.
+
+The layout picture ``runs/swb_routed.png`` is the routed database of this
+run before its ECO, drawn by ``scripts/swb_layout_image.py``. The
+combiner's cells lie at the inside corner, with its FIFOs along the strip
+toward their partitions.

@@ -10,7 +10,7 @@ scheduler, the combiner of the partial sums, an fs/4 quadrature demodulator,
 two IQ frame SRAMs, a 64-bit valid/ready read-out port and a register ring
 on its own clock.
 
-![The routed top with its four partitions (run top-r4)](runs/swb_routed.png)
+![The routed top with its four partitions, before its ECO (run top-r5)](runs/swb_routed.png)
 
 The design is **not signed off**. The partition has been rebuilt from the
 checkout and through the whole sign-off run (run part-e2), which leaves only
