@@ -92,13 +92,12 @@ export GLOBAL_ROUTE_LAYERS_TCL = $(FLOW_LEVEL)/global_route_layers.tcl
 # 2.1 ns, on pixel_data[17]), so they are cut back as in the partition's flow.
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 
-# ECO on the routed top (see flow/common/eco.tcl). Its new nets run long and are
-# estimated from placement, which read 300 fF nets as up to 30% lighter than
-# routed (run top-r4), so it asks for a wider capacitance margin. Runs of
-# more than four new buffers are taken out again. Every changed net gets a
-# diode at each input, since the ECO takes no antenna round here: with
-# diodes on nets of 200 um and more only, 30 um nets from a sample-bus port
-# to a hold buffer still broke the rule (20 nets, run top-r5).
-export ECO_CAP_MARGIN = 40
+# ECO on the routed top (see flow/common/eco.tcl). Runs of more than four new
+# buffers that its setup repair strings together are taken out again. Nets
+# of 200 um and more get a diode at each input, since the ECO takes no
+# antenna round here. Its capacitance repair keeps the default margin: with
+# a 40% margin it buffered 667 nets, and the route of the changed nets stayed
+# at 700 to 900 violations after 25 iterations, with every diode or only
+# those of long nets (run top-r5).
 export ECO_BUFFER_CHAIN_LIMIT = 4
-export ECO_DIODE_MIN_LENGTH = 0
+export ECO_DIODE_MIN_LENGTH = 200
