@@ -118,15 +118,88 @@ ECO
 The capacitance repair with its 40% margin made five times the buffers of
 run top-r4, and the diodes on every changed net added 1,516 cells. The
 detailed route of the changed nets fell from 4,246 violations to 854 in 20
-iterations, about 2.5 minutes each. A second ECO with diodes on nets of
-200 um and more only (812 diodes), run beside it in a build folder of its
-own at 7 threads, followed the same course (4,204, 3,804, 2,204), so the
-diodes are not what holds the router back; the capacitance buffers in the
-inside corner, where global route was already over capacity, are the
-likelier cause.
+iterations, about 2.5 minutes each, and then stayed between 700 and 900. A
+second ECO with diodes on nets of 200 um and more only (812 diodes), run
+beside it in a build folder of its own at 7 threads, followed the same
+course (4,204, 3,804, 2,204), so the diodes were not what held the router
+back. Both were stopped. The third ECO keeps the default capacitance margin
+of 10% and the diodes of long nets:
 
-When this record was written both routes were still running, so the top
-of this run has no finished database, GDS or sign-off run yet.
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - capacitance margin
+     - diodes
+     - buffers for capacitance
+     - nets routed again
+     - route of the changed nets
+   * - 1
+     - 40%
+     - every changed net, 1,516
+     - 419 in 667 nets
+     - 1,226
+     - 726 violations after 25 iterations, stopped
+   * - 2
+     - 40%
+     - nets of 200 um and more, 812
+     - 419 in 667 nets
+     - 1,226
+     - 2,204 after 3 iterations, stopped
+   * - 3
+     - 10%
+     - nets of 200 um and more, 209
+     - 109 in 241 nets
+     - 606
+     - 4,525, 697, 643, 31 in the first four iterations
+
+Sign-off before the ECO
+-----------------------
+
+While the third ECO ran, the routed database before the ECO was taken
+through the flow's finish and GDS in the second build folder, and through
+the whole sign-off command from a copy of the top's configuration that
+names that database (6 cores, no ``--record``). It is the first sign-off of
+the top with the pipelined sum:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   OPEN  slack        32 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.49474 ns, u_combine.popped[3][0]$_DFF_P_/Q to
+           u_combine.pair[0][46]$_DFF_P_/D; 5 of 8846 endpoints miss, by 0.6841 ns in all
+         fail hold/func/slow_1p08V_125C: -0.19395 ns, u_combine.popped[1][3]$_DFF_P_/Q to
+           u_combine.g_fifo[1].g_entry[4].stored[16]$_DFF_P_/SCD; 22 of 8823 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.084092 ns; 29 of 8823 endpoints miss
+   OPEN  electrical   8 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 128 pins over; worst u_part3/scan_out[1] 475.6 fF,
+           clkbuf_1_0_8_ring_clk/X 473.8 fF (at most 300)
+         fail slew/func/slow_1p08V_125C: 10 pins over; worst u_iqbuf.u_iq1.u_macro/A_DIN[38]
+           0.8122 ns (at most 0.5952)
+         fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_out[0] ...
+   FAIL  antenna      1 of 2 items passed   (nothing fails under the pending row)
+   FAIL  gatesim      22 of 23 items passed (nothing fails under the pending row)
+   FAIL  clocks       16 of 17 items passed (nothing fails under the pending row)
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 1.2575 % (at most 0.8), 15.1 mV at u_part2 (4282.96, 861.21)
+         fail drop/VSS: 1.1712 % (at most 0.8), 14.1 mV at u_part2 (4274.96, 861.21)
+
+The gate-level bench now passes on the top's netlists, and the
+antenna, clock and routing checks pass, so their pending rows name run
+top-r4 only. The setup, hold, capacitance, slew and port-buffer misses are
+those that the ECO repairs.
+
+The IR drop is new. The command adds to each partition the power of its
+own sign-off run (63.2 mW) from runs/signoff.csv, which did not exist yet
+when run top-r4 was signed off, so that run fed the top's own 42.2 mW only
+(1.59 mV).
+With 296 mW in all, the drop from the six corner taps to the middle of
+partition 2 is 15.1 mV on VDD, against 9.6 mV for the top's 0.8% share.
+The two levels' drops added, at 1.25 times peak power, are about 1.7%, under
+the specification's 2% a rail, so the miss is the equal split between the
+levels, not the rail's budget. Straps of TopMetal2 over the long arm wider
+than now, or a larger share for the top, would close it; neither is made
+yet.
 
 The layout picture ``runs/swb_routed.png`` is the routed database of this
 run before its ECO, drawn by ``scripts/swb_layout_image.py``. The

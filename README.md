@@ -49,19 +49,21 @@ bench figures from commit 06a2300.
 | slew, capacitance, fanout | Liberty and SDC limits | partition met; top 65 pins over 300 fF at the slow corner | part-e2, top-r4 |
 | clock skew and slew | registers on port paths near the mean, 150 ps clock slew | partition met; top one register clock pin at 155.6 ps (typical corner) | part-e2, top-r4 |
 | clock balance, top | partitions' registers with the top's | the spine's five groups within 0.06 ns at the slow corner | top-r5 |
-| static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added, VDD 2.85 mV (0.24%), VSS 2.61 mV (0.22%) at 1.25 times peak (partition 1.25 mV, top 1.59 mV on VDD) | part-e1, top-r4 |
-| current density on straps and vias | under 70% of the limit at 1.25 times peak power | partition: worst strap a Metal1 rail at 22.1%, worst via Via3 at 5.7%; top: worst strap a Metal1 rail at 20.5%, worst via TopVia1 at 8.0% | part-e1, top-r4 |
+| static IR drop | 2% a rail at 1.25 times peak power, levels added, 0.8% a level at peak | top 1.26% on VDD (15.1 mV) and 1.17% on VSS at peak, at the middle of partition 2, with each partition's 63.2 mW added, over the top's 0.8% share; partition 0.08%; both levels added at 1.25 times peak about 1.7% | top-r5 before its ECO, part-e2 |
+| current density on straps and vias | under 70% of the limit at 1.25 times peak power | partition: worst strap a Metal1 rail at 22.1%, worst via Via3 at 5.7%; the top's figures of run top-r4 (worst strap 20.5%, via 8.0%) fed only its own 42.2 mW and understate its straps over the partitions | part-e1, top-r4 |
 | power | peak, every SRAM accessed each cycle | partition 63.2 mW, top's own 42.2 mW | part-e2, top-r4 |
 | antennas | none over the rule | partition 1 net (a scan input, ratio 251); top 26 sample-bus nets (ratio up to 288); routed top with the pipelined sum none before its ECO | part-e2, top-r4, top-r5 |
 | DRC and LVS | kit decks, no waiver | partition DRC and LVS pass; top LVS passes and the main DRC deck is clean, the extra rules found the 40 um tap blocks (now 28 um) | part-e2, top-r4 |
-| gate-level bench | the bench on the netlists | partition passes; top failed with both resets low from time zero, since changed | part-e2, top-r4 |
+| gate-level bench | the bench on the netlists | partition passes; top passes on its netlists before the ECO | part-e2, top-r5 |
 | scan | 4 + 1 chains a level, 25 at the top | the partition's 5 chains shift on its final netlist; all 30 on run top-r4's | part-e2, top-r4 |
 | coverage | 90% of lines and branches | partition 99.3% of lines, 99.2% of branches; passes at the top | part-e2, CI |
 | mutants | 26 of 30 and 14 of 20 | passes at both levels | part-e2, CI |
 
-The IR and current-density figures of the partition are those of run
-part-e1, whose database run part-e2 rebuilt with the same figures; its
-script was not run again on part-e2.
+The current-density figures of the partition are those of run part-e1,
+whose database run part-e2 rebuilt with the same figures; the script was not
+run again on part-e2. The top's sign-off of run top-r4 ran before the
+partition's power was recorded, so its IR check fed the top's own cells
+only (1.59 mV).
 
 ## What is closed and what is open
 
@@ -111,8 +113,12 @@ Open (each with its figure in `signoff/pending`):
   (run top-r4).
 - Flat timing across the hierarchy: setup -0.892 ns on the top's combiner
   path and hold -0.006 ns at a read-out output (runs part-e1, top-r4).
-- The top's decks and gate-level bench have not run on the current RTL.
-  The top's configuration leaves the kit's extra DRC rules out, since two
+- Top IR drop: 15.1 mV (1.26%) on VDD from the corner taps to the middle
+  of partition 2 once the partitions' power is fed through the top's grid,
+  against the top's 0.8% share (run top-r5 before its ECO). The rail's 2%
+  at 1.25 times peak holds with both levels added (about 1.7%); the equal
+  split between the levels does not.
+- The top's configuration leaves the kit's extra DRC rules out, since two
   of their decks ran over two hours on the top's GDS (run top-r4).
 - The partition is about three times its planned cell count (design review,
   A1), so the sign-off `size` check fails against the locked ceiling.
