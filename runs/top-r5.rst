@@ -184,9 +184,21 @@ the top with the pipelined sum:
          fail drop/VDD: 1.2575 % (at most 0.8), 15.1 mV at u_part2 (4282.96, 861.21)
          fail drop/VSS: 1.1712 % (at most 0.8), 14.1 mV at u_part2 (4274.96, 861.21)
 
-The gate-level bench now passes on the top's netlists, and the
-antenna, clock and routing checks pass, so their pending rows name run
-top-r4 only. The setup, hold, capacitance, slew and port-buffer misses are
+The run took 18 minutes, the decks 1,084 s with the partitions and the
+SRAMs as black boxes:
+
+.. code-block:: text
+
+   FAIL  lvs          11 of 12 items passed, 975 s
+           fail pending/*: nothing fails under the pending row swb:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 1084 s
+           fail pending/*: nothing fails under the pending row swb:drc: remove the row
+   SIGNOFF FAIL swb (not signed off): 22 passed; failed: gatesim, antenna, ir, drc, lvs,
+     clocks; open: slack, electrical, levels, record
+
+The gate-level bench now passes on the top's netlists, and the DRC (main
+deck), LVS, antenna, clock and routing checks pass, so their pending rows
+name run top-r4 only. The setup, hold, capacitance, slew and port-buffer misses are
 those that the ECO repairs.
 
 The IR drop is new. The command adds to each partition the power of its
@@ -199,7 +211,22 @@ The two levels' drops added, at 1.25 times peak power, are about 1.7%, under
 the specification's 2% a rail, so the miss is the equal split between the
 levels, not the rail's budget. Straps of TopMetal2 over the long arm wider
 than now, or a larger share for the top, would close it; neither is made
-yet.
+yet. ``scripts/power_margin.py`` on the two sign-off runs:
+
+.. code-block:: text
+
+   both levels at 1.25 x peak, against 2.0% of 1.2 V:
+     VDD    1.254 + 18.863 = 20.116 mV (1.676%)
+     VSS    1.166 + 17.567 = 18.734 mV (1.561%)
+   worst strap: TopMetal1 VDD 4.00 um wide, (1712.16, 1704.78) to (1712.16, 1712.34),
+     31.05 mA, 73.9% of the allowed density
+   worst via: TopVia2 VDD 18 cuts at (1712.16, 1726.10), 24.12 mA over 4 node pairs,
+     2.702 mA a cut, 38.6% of the allowed current
+   fault: top: VDD drops 1.258% at peak power, over 0.8%
+   POWER MARGIN FAIL
+
+The allowed density is 70% of the technology's, so the worst strap, at the
+inside corner's tap, carries 51.7% of the technology's limit.
 
 The layout picture ``runs/swb_routed.png`` is the routed database of this
 run before its ECO, drawn by ``scripts/swb_layout_image.py``. The

@@ -50,20 +50,22 @@ bench figures from commit 06a2300.
 | clock skew and slew | registers on port paths near the mean, 150 ps clock slew | partition met; top one register clock pin at 155.6 ps (typical corner) | part-e2, top-r4 |
 | clock balance, top | partitions' registers with the top's | the spine's five groups within 0.06 ns at the slow corner | top-r5 |
 | static IR drop | 2% a rail at 1.25 times peak power, levels added, 0.8% a level at peak | top 1.26% on VDD (15.1 mV) and 1.17% on VSS at peak, at the middle of partition 2, with each partition's 63.2 mW added, over the top's 0.8% share; partition 0.08%; both levels added at 1.25 times peak about 1.7% | top-r5 before its ECO, part-e2 |
-| current density on straps and vias | under 70% of the limit at 1.25 times peak power | partition: worst strap a Metal1 rail at 22.1%, worst via Via3 at 5.7%; the top's figures of run top-r4 (worst strap 20.5%, via 8.0%) fed only its own 42.2 mW and understate its straps over the partitions | part-e1, top-r4 |
+| current density on straps and vias | under 70% of the limit at 1.25 times peak power | partition: worst strap a Metal1 rail at 22.1% of the allowed density, worst via Via3 at 5.7%; top: worst strap TopMetal1 at the inside corner's tap at 73.9% of the allowed (51.7% of the limit), worst via TopVia2 at 38.6% | part-e1, top-r5 before its ECO |
 | power | peak, every SRAM accessed each cycle | partition 63.2 mW, top's own 42.2 mW | part-e2, top-r4 |
 | antennas | none over the rule | partition 1 net (a scan input, ratio 251); top 26 sample-bus nets (ratio up to 288); routed top with the pipelined sum none before its ECO | part-e2, top-r4, top-r5 |
-| DRC and LVS | kit decks, no waiver | partition DRC and LVS pass; top LVS passes and the main DRC deck is clean, the extra rules found the 40 um tap blocks (now 28 um) | part-e2, top-r4 |
+| DRC and LVS | kit decks, no waiver | partition DRC and LVS pass; top DRC (main deck) and LVS pass with the partitions as black boxes | part-e2, top-r5 before its ECO |
 | gate-level bench | the bench on the netlists | partition passes; top passes on its netlists before the ECO | part-e2, top-r5 |
 | scan | 4 + 1 chains a level, 25 at the top | the partition's 5 chains shift on its final netlist; all 30 on run top-r4's | part-e2, top-r4 |
 | coverage | 90% of lines and branches | partition 99.3% of lines, 99.2% of branches; passes at the top | part-e2, CI |
 | mutants | 26 of 30 and 14 of 20 | passes at both levels | part-e2, CI |
 
 The current-density figures of the partition are those of run part-e1,
-whose database run part-e2 rebuilt with the same figures; the script was not
-run again on part-e2. The top's sign-off of run top-r4 ran before the
-partition's power was recorded, so its IR check fed the top's own cells
-only (1.59 mV).
+whose database run part-e2 rebuilt with the same figures. The top's
+sign-off of run top-r4 ran before the partition's power was recorded, so
+its IR check fed the top's own cells only (1.59 mV). The figures of run
+top-r5 before its ECO come from the whole sign-off command, run from a copy
+of the top's configuration that names that database, and from the
+project's own scripts on its outputs.
 
 ## What is closed and what is open
 
