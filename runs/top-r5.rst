@@ -228,6 +228,19 @@ yet. ``scripts/power_margin.py`` on the two sign-off runs:
 The allowed density is 70% of the technology's, so the worst strap, at the
 inside corner's tap, carries 51.7% of the technology's limit.
 
+Flat timing across the hierarchy (``scripts/flat_timing.py`` on this
+run's netlist and extraction with those of run part-e2, 99.41% of drivers
+annotated) finds no miss that the top alone does not show:
+
+.. code-block:: text
+
+   mode   corner  setup WNS         TNS   viol   hold WNS         TNS   viol
+   func   slow       -0.495      -5.886     25     -0.194      -2.951     23
+   shift  slow        0.156       0.000      0     -0.194      -2.948     23
+   func   fast        1.884       0.000      0     -0.084      -0.826     23
+   shift  fast        5.678       0.000      0     -0.084      -0.826     23
+   FLAT TIMING FAIL
+
 The layout picture ``runs/swb_routed.png`` is the routed database of this
 run before its ECO, drawn by ``scripts/swb_layout_image.py``. The
 combiner's cells lie at the inside corner, with its FIFOs along the strip

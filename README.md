@@ -40,8 +40,8 @@ bench figures from commit 06a2300.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.003 ns in both modes; top -0.892 ns on 5 endpoints (the combiner's pixel sum); routed top with the pipelined sum -0.495 ns before its ECO; flat -0.892 ns | part-e2, top-r4, top-r5 |
-| hold, every corner | 50 ps uncertainty | partition +0.027 ns; top +0.052 ns; routed top with the pipelined sum -0.194 ns before its ECO; flat -0.006 ns at `rd_data[39]` | part-e2, top-r4, top-r5 |
+| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.003 ns in both modes; top -0.892 ns on 5 endpoints (the combiner's unpipelined sum); top with the pipelined sum -0.495 ns on the pair sums before its ECO; flat -0.495 ns | part-e2, top-r4, top-r5 |
+| hold, every corner | 50 ps uncertainty | partition +0.027 ns; top +0.052 ns; top with the pipelined sum -0.194 ns before its ECO; flat -0.194 ns | part-e2, top-r4, top-r5 |
 | frame completion, 8 lanes | at most 1,600 cycles | 1,249 cycles in the workload run, 1,406 in the 32-line conflict run | bench |
 | partition utilization | 52% on the routed database | 52.04% at 1,670 x 1,682.1 um | part-e2 |
 | cells, partition | 17,000 planned, ceiling 34,000 (1.5 times in the netlist) | 53,556 logic cells synthesized, 70,514 placed | part-e2 |
@@ -113,8 +113,9 @@ Open (each with its figure in `signoff/pending`):
   sample-bus nets at the top of run top-r4, split by its ECO's hold buffers.
 - Top clock slew: one register clock pin at 155.6 ps at the typical corner
   (run top-r4).
-- Flat timing across the hierarchy: setup -0.892 ns on the top's combiner
-  path and hold -0.006 ns at a read-out output (runs part-e1, top-r4).
+- Flat timing across the hierarchy: setup -0.495 ns and hold -0.194 ns,
+  both on the combiner's paths that the top alone shows (runs part-e2,
+  top-r5 before its ECO).
 - Top IR drop: 15.1 mV (1.26%) on VDD from the corner taps to the middle
   of partition 2 once the partitions' power is fed through the top's grid,
   against the top's 0.8% share (run top-r5 before its ECO). The rail's 2%
