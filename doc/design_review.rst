@@ -49,16 +49,17 @@ First review
      - one scheduler register straight to every partition's input
        register, two cycles everywhere
      - bench run spacing (intervals 517 and random spacing); timing of the
-       broadcast, +3.98 ns placed to partition 3 (run top-p3); in the
-       routed top's sign-off (run top-r4) it meets, the only setup misses
-       being 5 combiner endpoints
+       broadcast, +3.98 ns placed to partition 3 (run top-p3), +4.00 ns
+       routed with the sign-off extraction at the slow corner (run
+       top-r5, ``make swb-final-timing``)
    * - R5
      - IQ read data crossed the short arm in the SRAM's own cycle, with no
        slack left
      - medium
      - read data registered under each IQ SRAM, three-entry skid buffer
-     - timing of the IQ read path, +0.90 ns placed (run top-p3); it meets
-       in the routed top's sign-off (run top-r4); bench run backpressure
+     - timing of the IQ read path, +0.90 ns placed (run top-p3), +1.43 ns
+       from the SRAM to the register under its pins routed (run top-r5,
+       ``make swb-final-timing``); bench run backpressure
    * - R6
      - A registered ``scan_en`` at the partition boundary is itself a scan
        cell driving its own enable

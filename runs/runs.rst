@@ -223,12 +223,12 @@ swb_part-views`` into the partition's results folder.
      - 482,970
      - 4ef53e2
    * - top-r5
-     - swb, views of part-e2, combiner's sum pipelined
-     - detailed route and antenna repair; ECO routing
+     - swb, views of part-e2, combiner's sum pipelined, no ECO
+     - whole sign-off
      - -0.495
-     - -1.31
+     - -0.684
      - -0.194
      - 155
      - 0
-     - 
-     - 06a2300
+     - 480,444
+     - see README

@@ -1,4 +1,18 @@
 name,figure,value
+swb,bench_frame_cycles,1249
+swb,cell_area_um2,480444
+swb,core_area_um2,1.61682e+07
+swb,die_area_um2,1.64988e+07
+swb,excepted_endpoints,4084
+swb,exceptions,10
+swb,hold_slack_ns,-0.193952
+swb,max_delays_ns,48.695
+swb,period_ns,8.695
+swb,power_mw,296.008
+swb,setup_slack_ns,-0.494739
+swb,synth_cells,15494
+swb,timed_endpoints,20084
+swb,wire_length_um,2.28189e+06
 swb_part,bench_frame_cycles,1249
 swb_part,cell_area_um2,1.08163e+06
 swb_part,core_area_um2,2.78027e+06

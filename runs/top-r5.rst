@@ -151,7 +151,29 @@ of 10% and the diodes of long nets:
      - nets of 200 um and more, 209
      - 109 in 241 nets
      - 606
-     - 4,525, 697, 643, 31 in the first four iterations
+     - converged to no violation after 13 iterations, the last ones on
+       one thread (about 50 minutes); -12.69 ns setup afterwards
+
+The third ECO's route ended with no violation and three antenna nets, but
+its extraction read far worse timing than before the ECO:
+
+.. code-block:: text
+
+   eco: timing of 5_4_eco.odb
+   worst slack max -12.69
+   worst slack min 0.04
+   tns max -64.92
+   input3854/X                             0.30    2.36   -2.06 (VIOLATED)
+   wire13641/A                             2.51   20.52  -18.01 (VIOLATED)
+
+``input3854`` is the input buffer of ``smp_data[97]`` at the notch's foot
+(x 1,725 um), and the capacitance repair had put ``wire13641`` 270 um west
+of it in the strip. Rerouted through the inside corner, where global route
+was already over capacity, that net took 2.36 pF, about ten times its
+length's worth. The ECO is therefore left out at the top (``ECO_LEVELS`` in
+the Makefile), and the top goes to the finish from its routed database,
+whose misses stand in the pending list. Clearing the inside corner comes
+first.
 
 Sign-off before the ECO
 -----------------------
@@ -242,6 +264,37 @@ annotated) finds no miss that the top alone does not show:
    FLAT TIMING FAIL
 
 The layout picture ``runs/swb_routed.png`` is the routed database of this
-run before its ECO, drawn by ``scripts/swb_layout_image.py``. The
+run, drawn by ``scripts/swb_layout_image.py``. The
 combiner's cells lie at the inside corner, with its FIFOs along the strip
 toward their partitions.
+
+Routed paths of the design review
+---------------------------------
+
+``make swb-final-timing`` on the finished top with the sign-off run's
+slow-corner extraction:
+
+.. code-block:: text
+
+   acquisition broadcast
+   u_part0/acq_start (swb_part)           13.28    7.15    6.13 (MET)
+   u_part3/acq_start (swb_part)           13.27    9.27    4.00 (MET)
+   IQ read path
+   u_iqbuf.g_port[1].stored[12]$_DFF_P_/D (sg13g2_sdfrbpq_1)   13.29   11.85    1.43 (MET)
+   rd_data[35] (out)                                            3.225 slack (MET)
+
+The scan shift simulation (``make check-scan-swb``) passes through all 25
+chains of the top's final netlist.
+
+Finish and sign-off
+-------------------
+
+With the top left out of the ECO, ``make swb-handoff`` took the routed
+database through the finish, the GDS and the views, and ``signoff run
+signoff/swb.toml -j 12 --record`` ran on it in 19 minutes. Every item came
+out as in the run on the copy above, the same database: 22 checks passed,
+and slack, electrical, ir and levels stay open with the figures listed
+there. The rows of antenna, gatesim, clocks, drc, lvs and record, under
+which nothing failed, were taken out of the pending list. The project's
+power-margin script and flat timing on the outputs of this run and of run
+part-e2 give the figures quoted above.
