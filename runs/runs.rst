@@ -231,4 +231,4 @@ swb_part-views`` into the partition's results folder.
      - 155
      - 0
      - 480,444
-     - see README
+     - a9c1b1b
