@@ -67,7 +67,7 @@ First review
      - ``scan_en`` is not registered
      - scan shift simulation (``scripts/scan_shift.py``): the partition's
        five chains and the top's 25 pass on the final netlists (runs
-       part-e1, part-e2, top-r4)
+       part-e1, part-e2, top-r4, top-r5)
    * - R7
      - Resetting the handshake's held data corrupts an access in the other
        domain
