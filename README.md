@@ -149,7 +149,7 @@ Known weaknesses:
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME in 17 minutes at 4 threads, on commit 06a2300.
+empty HOME in 19 minutes at 4 threads, on commit 7f60ab5.
 
 ## Use
 
