@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 17,000 cells of one partition
-cells = 34000
+# twice the partition's size of about 54,000 cells with 8 lanes (runs part-e1,
+# part-e2), which replaces the first estimate of 17,000
+cells = 108000
 
 # half of the 2% budget at 1.25 times peak power, restated at peak power
 [limits]
@@ -29,3 +30,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# outline at 52% utilization on the routed database, fixed at RTL freeze
+# (1,670 x 1,682.1 um)
+[[goal]]
+figure = "die_area_um2"
+min = 2800000
+max = 2818000
