@@ -165,3 +165,73 @@ Architecture changes after the first synthesis
        notch keeps its size above it, so the die grows in height
      - the floorplan check in CI (utilization and outline); the placement
        runs of both levels
+
+Review of the combiner tree
+---------------------------
+
+The combiner was changed from four FIFOs with one pop into a tree of three
+stages (Implementation plan, Combiner), after its sum missed setup on the
+routed top (run top-r5). The changed plan was reviewed before the RTL
+change by a reader given only the requirements and the plan, who worked the
+credit round trips, a partition stalled for 40 cycles and then another, a
+partner absent for 1,000 cycles, 300 random stall patterns, a dropped shot,
+a frame with no free IQ buffer, each reset in mid-frame and all 256
+combinations of the four partitions' markers through a cycle model built
+from the plan's text. No pixel was lost, duplicated or mispaired, and no
+FIFO overflowed or deadlocked. The findings were in the plan around the
+change, and each was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The floorplan, clock and budget sections still named a register
+       stage above each partition. Built as written, it makes a
+       partition's credit round trip D + 7 and its latency 10, and 16
+       credits then hold one pixel a cycle only for D up to 9 (1,150
+       cycles for 1,024 pixels at D = 11)
+     - medium
+     - the stages' input and credit registers take the place of that
+       stage, and the budgets name the hop of up to 900 um
+     - bench runs workload and conflict (frame_cycles against the bound),
+       bench run stall
+   * - C2
+     - D was not stated, so the credits could not be checked; at D = 12 a
+       partition runs at 16/17 of a pixel a cycle
+     - low
+     - D of about 6 cycles stated, with the rules D + 5 <= 16 and at least
+       7 credits a pair stage
+     - bench run workload (one pixel a cycle between conflicts,
+       frame_cycles 1,253)
+   * - C3
+     - The bus from stage B to stage C was counted without its valid
+     - low
+     - 29 wires and the credit wire
+     - the strip's track count (Implementation plan, Inside corner); every
+       bench run
+   * - C4
+     - The frame-time figures and the frame start of about 30 cycles did
+       not hold the combiner's added cycles
+     - low
+     - frame start of about 40 cycles, at most 1,384 cycles with 32 lines
+     - bench runs workload, conflict and far (``FIGURE frame_cycles``)
+   * - C5
+     - The clock plan did not say which tap clocks stages A and B, which
+       lie between two partitions' taps, so the skew on their hops and
+       inside them was not budgeted
+     - low
+     - each pair stage hangs whole on the tap nearest its mean position
+     - the spine's report of each stage's tap in the clock tree log, and
+       sign-off hold at both corners (run top-r6)
+   * - C6
+     - A half taken as free at a pair stage would be freed while partition
+       3 still holds up to 8 unissued pixels of the frame
+     - low
+     - the half is freed by the output register's frame end, after stage C
+     - bench runs workload and drop (back-to-back shots against the model)

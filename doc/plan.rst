@@ -71,7 +71,8 @@ which the read-out port sends complete frames.
      - push line and tracking shots, window decisions, transmit trigger
    * - ``swb_combine``
      - top
-     - one FIFO per partition, sum of the four partial sums, credits
+     - tree of three ``swb_combine_stage``, each with two FIFOs, the sum
+       of two streams and the credits, and the output registers
    * - ``swb_demod``
      - top
      - fs/4 mixing, low-pass filter along each line, scaling to 16 bits
@@ -144,12 +145,104 @@ Frame time
 With 8 lanes a pixel issues every cycle between bank conflicts. A line start
 refills every channel's line registers: four grants a bank for the first
 words, two cycles of read latency and the second words where a pixel needs
-them, about 10 cycles. The frame start adds the first line preparation and
-the pipeline of the lanes, the adder tree, the combiner, the demodulator and
-the IQ writer, about 30 cycles. A frame of L lines therefore takes about
-1,024 + 10L + 30 cycles from its last recorded strobe to its last IQ pixel,
-at most 1,374 with 32 lines, against the bound of 1,600. With 4 lanes each
+them, about 10 cycles. The frame start adds the first line preparation (about 20
+cycles), the partition's pipeline (about 6), the combiner (9), the
+demodulator and the IQ writer, about 40 cycles. A frame of L lines therefore
+takes about 1,024 + 10L + 40 cycles from its last recorded strobe to its
+last IQ pixel, at most 1,384 with 32 lines, against the bound of 1,600. With 4 lanes each
 pixel takes two cycles and the bound is 3,200.
+
+Combiner
+~~~~~~~~
+
+The four partial sums of a pixel arrive from partitions whose output pins
+stand 1,710 um apart along the strip, at x 855, 2,565, 4,275 and 5,985 um,
+and each partition stalls on its own bank conflicts. The combiner is a
+tree of three stages of one design (``swb_combine_stage``). Stage A adds
+partitions 0 and 1 and lies in the strip between their pins, stage B adds
+partitions 2 and 3 and lies between theirs, and stage C adds the two pair
+sums at the inside corner, beside the demodulator. Every pop, sum and
+marker check is then local to one stage, and only registered hops and
+credits cross the strip.
+
+Each stream enters its stage through an input register and a FIFO. A stage
+pops both FIFOs in the same cycle when both are non-empty and, at stages A
+and B, stage C has a credit left. The popped heads are registered, added
+in the next cycle and sent on from that sum register. Stage C's sum goes to
+the combiner's output registers, which feed the demodulator. A stage passes
+on the markers of its first stream (partition 0 at A, partition 2 at B, A
+at C) and flags a pixel whose two heads' markers differ, and stage C also
+passes on the flags of A and B. Since partitions 0 and 1, partitions 2 and
+3, and partitions 0 and 2 are compared, a pixel is flagged exactly when some
+partition's markers differ from partition 0's, and the markers used are
+partition 0's, so the function at the combiner's output is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - stream
+     - FIFO depth
+     - credits
+     - round trip in cycles
+   * - partition into stage A or B
+     - 16
+     - 16, in the partition
+     - D + 5
+   * - stage A or B into stage C
+     - 8
+     - 8, in the sending stage
+     - 7
+
+D is the partition's latency from the issue of a pixel to its
+``ps_valid``, about 6 cycles with 8 lanes (the pixel's valid register, the
+two lane registers, the adder tree and its output register). The 16 credits
+of a partition hold one pixel a cycle while D + 5 <= 16, and the credits of
+a pair stage while they are at least 7. A partition spends a credit at
+issue. The pixel takes D cycles to the
+partition's output register, one to the stage's input register and one
+into the FIFO, where it is popped in the same cycle if its partner is there.
+The stage's credit register then pulses in the next cycle, the partition's
+credit input register one cycle later, and the count is back one cycle
+after that. Both streams of a stage come from partitions of the same
+latency over hops of about 855 um, so neither waits for the other in steady
+state, and the round trip equals the first combiner's. The partitions'
+credits and 16-entry FIFOs are therefore those of the first combiner, and
+the partitions are not changed. Between stages the round trip is the
+sending stage's pop, its head and sum registers, stage C's input register
+and FIFO with its pop, its credit register and the sender's credit input
+register, seven cycles, so eight credits keep both pair stages at one pixel
+a cycle. A chain of stages along the strip was rejected because each
+partition nearer the corner would hold its pixels, and its credits, until
+the chain's sum from the east arrived: with four cycles a stage, partition
+0's round trip grows by eight cycles, beyond its 16 credits.
+
+The hop from stage B to stage C is a registered bus of 29 wires (valid, 25
+bits of sum, two markers and the flag) across about 3.4 mm of the strip,
+with its credit wire back. The acquisition broadcast crosses 6.3 mm of the strip
+unpipelined with 4 ns to spare (run top-r5), so one cycle carries that hop
+with margin. The stages' input and credit registers take the place of the
+first combiner's register stage above each partition, so a partition's
+output register drives up to 900 um of wire to its stage, as the partial-sum
+budget allows (Timing budgets).
+
+With no stall a pixel reaches the output registers 9 cycles after its
+``ps_valid``: stage A or B takes four (input register, FIFO, head register,
+sum register), stage C four more and the output register one. The first
+combiner took 5, so the frame time grows by 4 cycles. The frame's last
+pixel leaves stage C only once stages A and B have taken it from all four
+partitions, so the half is freed by the output register's frame end, as
+before. A stalled partition
+stops its pair stage. The other partition of the pair then fills its FIFO
+and runs out of credits, and stage C stops popping, so the other pair
+stage runs out of stage C's credits and its partitions stop in turn. No
+stage pops unless both FIFOs hold the same pixel's entries, because each
+partition sends its pixels in order and every stream is a FIFO. A shot
+that is not recorded sends no pixel from any partition, so no stage sees a
+frame from only some partitions. A core reset clears the pointers, counts,
+credits and valid flags of every stage together with the partitions, which
+drop any frame in progress. The FIFO entries have no reset and are not read
+until written again.
 
 Tracking interval
 ~~~~~~~~~~~~~~~~~
@@ -271,9 +364,11 @@ At the top, ``clk`` runs in a trunk of ``sg13g2_buf_16`` from the port along
 the strip to the die's centre, at most 425 um between buffers. From there a
 balanced binary tree of two levels reaches the four partitions' centres,
 where each leaf drives its partition's clock pin and a tap for the strip
-registers above that partition. The top's other sinks (scheduler, combiner,
-demodulator, IQ buffer, read-out and the lockup latches) hang on one root
-beside the tree's root, and the tree builder builds the trees below that
+registers above that partition. Stages A and B of the combiner each hang
+whole on the tap nearest their mean position, so that no short path inside
+a stage runs between two taps' trees. The top's other sinks (scheduler,
+stage C and the combiner's output registers, demodulator, IQ buffer,
+read-out and the lockup latches) hang on one root beside the tree's root, and the tree builder builds the trees below that
 root, below the four taps and below every clock gate. The IQ SRAMs are
 placed on the tree as the banks are in the partition. ``ring_clk`` is left
 to the tree builder at both levels, since it has a 50 ns period and carries
@@ -304,14 +399,14 @@ size.
 
 The long arm holds the four partitions unmirrored at y 20 and x 20, 1,730,
 3,440 and 5,150, with 40 um channels between them. A 100 um strip above them
-carries the partial sums west, the ring return and the scan chains, with a
-register stage of each partial-sum bus above its partition, and the
-unpipelined acquisition broadcast east. The short arm (x 0 to 1,730, from
+carries the combiner's pair stages and their hops west, the ring return and
+the scan chains, and the unpipelined acquisition broadcast east. The short arm (x 0 to 1,730, from
 the strip to the top of the die) holds the two IQ SRAMs along its north edge
 with their pins facing south and the top's logic below them. The scheduler
 and read-out lie at the west edge, the combiner and demodulator toward the
-inside corner. The placer draws each of the combiner's FIFOs toward its
-partition, so the combiner's sum is pipelined (see Timing budgets). The
+inside corner. Stage A of the combiner lies above partitions 0 and 1, stage
+B above partitions 2 and 3, and stage C with the output registers beside the
+demodulator (see Combiner). The
 transmit, read-out, ring, clock, reset and test ports leave on the short
 arm's west edge. The sample bus enters from the notch edges in the capture
 block's channel order: channels 0 to 7 on the notch's west edge near its
@@ -377,11 +472,9 @@ Pins and tracks
      - 160
      - 80 um holds 166 Metal2 and 166 Metal4 tracks at 0.48 um, so the pins
        take every other track of the two layers
-   * - top strip, at partition 0
-     - about 200
-     - 108 partial-sum and 4 credit wires, 3 acquisition, 48 ring return,
-       scan; 100 um holds 238 Metal3 tracks at 0.42 um, with Metal5 free for
-       the grid
+   * - top strip, at the inside corner
+     - 147, and 112 joining
+     - see Inside corner
    * - notch south edge, per partition
      - 112
      - the sample bits drop straight onto the partition's gap pins on
@@ -390,6 +483,52 @@ Pins and tracks
      - about 245
      - transmit 6, read-out 85, ring 96, clocks and resets 4, test 52 over
        the short arm's 710 um
+
+Inside corner
+~~~~~~~~~~~~~
+
+Every net between the long arm east of partition 0 and the short arm turns
+at the inside corner, x 1,730 um, where the strip meets the foot of the
+notch. The nets that cross the strip there are counted below, for the
+combiner tree of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15
+
+   * - nets across the strip at x 1,730 um
+     - count
+   * - stage B to stage C, valid, 25 sum bits, 2 markers, flag, credit
+     - 30
+   * - partition 1 to stage A, 24 data bits, valid, 2 markers, credit
+     - 28
+   * - ring return from partition 3
+     - 48
+   * - scan inputs and outputs of partitions 1 to 3
+     - 30
+   * - acquisition broadcast
+     - 3
+   * - ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``smp_valid``
+     - 5
+   * - ``clk`` trunk, ``ring_clk`` tree
+     - 3
+   * - total
+     - 147
+
+The strip's horizontal layers are Metal3 and Metal5, each with 238 tracks
+in 100 um at the 0.42 um pitch. The top's grid uses Metal1 rails and
+TopMetal1 and TopMetal2 straps, so both stay free for signals, and global
+route keeps half of Metal3 and 90% of Metal5 for itself: 333 tracks across
+the strip. The 147 nets take 44% of them. The 112 sample bits of channels 0
+to 7 join at the corner, since their pins stand on the notch's west edge
+from 6.5 um above its foot, and run west to partition 0's gap over the
+strip and the foot of the short arm, which brings the corner to 259 of 333
+tracks in the strip alone. The first combiner put 84 partial-sum and credit
+wires through this cut and its four FIFOs around it, and global route left
+155 edges over capacity there (run top-r5). With the tree the strip keeps
+its height of 100 um, and global route must reach zero overflow before the
+detailed route starts. A strip of 150 um, with the die 50 um taller and the
+taps moved with it, is the fallback.
 
 Timing budgets
 --------------
@@ -416,11 +555,12 @@ uncertainty.
        unpipelined across up to 6.3 mm, buffered on the upper layers
    * - partial sums
      - output 4.0 ns
-     - output register to the top's register above the partition, under
-       200 um of wire
+     - output register to the input register of the pair stage, up to
+       900 um of wire
    * - credits
      - input 4.0 ns
-     - the top's credit register above the partition to the input register
+     - the pair stage's credit register to the input register, up to
+       900 um of wire
    * - ring
      - 25 ns in and out
      - half the ring period, as at the top
@@ -432,11 +572,12 @@ Inside the levels, the paths named in the review are these. The IQ read data
 is registered under each IQ SRAM's pins, leaving about 1.5 ns after the
 6.77 ns clock-to-output with OCV; the read-out's skid buffer covers the two
 cycles of latency. The bank read data is registered the same way. The
-combiner registers its four FIFO heads as it pops them, adds them in pairs
-in the next cycle and the two pair sums in the cycle after. The four-input
-sum in one cycle took 8.8 ns after placement, and the FIFO read with a pair
-sum 7.8 ns (runs top-r4, top-r5). The extra cycle adds one to the frame
-time (1,249 cycles in the workload run). The fetch
+first combiner's four FIFOs were drawn by the placer each toward its
+partition, so its pop and sum crossed up to 4 mm and missed setup by
+0.495 ns even when split over two cycles (run top-r5). Each stage of the
+combiner tree pops, registers and adds only two heads that lie together
+(see Combiner), and the one long hop, from stage B to stage C, is a
+register-to-register path of wire. The fetch
 loop has about 3.5 ns of slack in the plan. The delay generator's loop
 closes in about 4 ns with parallel candidates.
 
@@ -499,6 +640,6 @@ Budgets
    * - partition utilization
      - 52% on the routed database
    * - frame completion
-     - 1,374 cycles with 8 lanes and 32 lines, bound 1,600
+     - 1,384 cycles with 8 lanes and 32 lines, bound 1,600
    * - IR drop
      - 0.8% a level at peak power
