@@ -18,6 +18,7 @@
     "rtl/swb_part_regs.sv",
     "rtl/swb_part.sv",
     "rtl/swb_sched.sv",
+    "rtl/swb_combine_stage.sv",
     "rtl/swb_combine.sv",
     "rtl/swb_demod.sv",
     "rtl/swb_iqbuf.sv",

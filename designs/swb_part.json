@@ -47,6 +47,7 @@
     "top": "swb_tb",
     "files": [
       "rtl/swb_sched.sv",
+      "rtl/swb_combine_stage.sv",
       "rtl/swb_combine.sv",
       "rtl/swb_demod.sv",
       "rtl/swb_iqbuf.sv",
