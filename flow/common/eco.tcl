@@ -54,6 +54,13 @@ foreach clock [all_clocks] {
 # Input ports that reach their loads without a buffer get one beside the
 # pin. The scan inputs are joined to their first flops by the stitching,
 # after the flow's port buffering has run.
+# The buffer is a buf_8 because the partition's gap pins stand 211 um above
+# the nearest row, and the router carries that run on the pin's own Metal2.
+# The diodes that the antenna repair puts beside the buffer join the net on
+# Metal3, so they never count for that run. On a buf_2 the run from
+# scan_in[2] was 250.93 times the gate area against 200 through three
+# antenna rounds (run part-e2); the buf_8's gate carries about 720 um of
+# minimum-width Metal2 under the rule.
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} {
@@ -70,7 +77,7 @@ foreach port [$block getBTerms] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     puts "eco: port buffer on [$port getName]"
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
       -buffer_name eco_port_[regsub -all {[\[\]]} [$port getName] _]
   }
 }
