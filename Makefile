@@ -103,11 +103,7 @@ place_finish = cp $(call results,$(1))/3_6_place_repair_timing.odb $(call result
 # (extracted, edited, routed again), which then goes on to the finish. The
 # layout is extracted in sessions of their own before and after the edits.
 # The ECO reads the route stage's own result, so it can run again.
-# The top goes to the finish from its routed database. Its ECO rerouted
-# changed nets around the inside corner, where global route is over
-# capacity, and left a sample-bus net of 2.36 pF and -12.69 ns of setup
-# (run top-r5), worse than the -0.495 ns and -0.194 ns that it was to repair.
-ECO_LEVELS = swb_part
+ECO_LEVELS = swb_part swb
 eco_extra = $(if $(filter $(1),$(ECO_LEVELS)),flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_names.tcl)
 eco_command = $(if $(filter $(1),$(ECO_LEVELS)),$(call eco_run,$(1)),cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_4_eco.odb)
 eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl $(call eco_sdc,$(1)) \

@@ -45,7 +45,7 @@ if {[llength $tree_paths] != 2} {
 set insertion [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2}]
 
 # mean arrival of each group of the top's clk registers: the strip above
-# each partition, and the rest
+# each partition with the combiner stages on its tap, and the rest
 proc ::spine_group_means {} {
   set sums [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -63,7 +63,12 @@ proc ::spine_group_means {} {
       continue
     }
     set group root
-    if {[in_strip $inst]} {
+    set stage [sink_group $inst]
+    if {$stage ne ""} {
+      if {$::spine_group_leaf($stage) ne "root"} {
+        set group strip_$::spine_group_leaf($stage)
+      }
+    } elseif {[in_strip $inst]} {
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set best 0

@@ -132,6 +132,49 @@ proc ::in_strip {inst} {
   return [expr {([$box yMin] + [$box yMax]) / 2 < $::spine_strip_top}]
 }
 
+# A stage of the combiner lies between two partitions' taps, and its short
+# paths from the FIFO entries to the head registers must not cross from one
+# tap's tree to another's. Each stage therefore goes whole to the tap nearest
+# its mean, or to the register root if most of it lies outside the strip.
+proc ::sink_group {inst} {
+  if {[regexp {^u_combine\.u_stage_[abc]} [$inst getName] group]} {
+    return $group
+  }
+  return ""
+}
+
+array set group_x {}
+array set ::spine_group_leaf {}
+array set group_strip {}
+array set group_count {}
+foreach term $sinks {
+  set inst [$term getInst]
+  set group [sink_group $inst]
+  if {$group eq ""} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend group_x($group) [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr group_count($group)
+  if {![info exists group_strip($group)]} {
+    set group_strip($group) 0
+  }
+  incr group_strip($group) [in_strip $inst]
+}
+array set group_net {}
+foreach group [array names group_count] {
+  if {2 * $group_strip($group) > $group_count($group)} {
+    set mean [expr {[tcl::mathop::+ {*}$group_x($group)] / double($group_count($group))}]
+    set group_net($group) [nearest_leaf $strip_nets $mean]
+    regexp {clk_spine_strip_(\d+)} [$group_net($group) getName] -> leaf
+    set ::spine_group_leaf($group) $leaf
+  } else {
+    set group_net($group) $::spine_register_root
+    set ::spine_group_leaf($group) root
+  }
+  puts "clock spine: $group_count($group) sinks of $group on [$group_net($group) getName]"
+}
+
 # partitions on their leaves, strip sinks on their partition's tap, the rest
 # on the register root
 set ::spine_partitions {}
@@ -140,12 +183,18 @@ foreach term $sinks {
   set inst [$term getInst]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set group [sink_group $inst]
   if {[[$inst getMaster] getName] eq "swb_part"} {
     set pin [$term getBBox]
     set net [nearest_leaf $pin_nets [expr {([$pin xMin] + [$pin xMax]) / 2}]]
     $term connect $net
     regexp {clk_spine_pin_(\d+)} [$net getName] -> leaf
     lappend ::spine_partitions [list [$inst getName] $leaf]
+  } elseif {$group ne ""} {
+    $term connect $group_net($group)
+    if {$group_net($group) ne $::spine_register_root} {
+      incr strip_count
+    }
   } elseif {[in_strip $inst]} {
     $term connect [nearest_leaf $strip_nets $x]
     incr strip_count

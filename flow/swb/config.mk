@@ -59,6 +59,14 @@ export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 1
 export SCAN_PORT_LOCKUP = 1
 
+# The routed top read up to 58% more capacitance than placement estimated on
+# the long scan, ring and sample-bus nets (475.6 fF at u_part3/scan_out[1]
+# against 300 fF, run top-r5), and 0.81 ns of slew on IQ SRAM data inputs.
+# The placement repair buffers them with that much margin, so the ECO has
+# little left to do.
+export CAP_MARGIN = 35
+export SLEW_MARGIN = 30
+
 # The partitions' ring pins sit halfway up their side edges, so the buffers that repair puts on
 # the ring return land over partition 3, up to 600 um from the nearest row in the strip. The
 # legalizer is allowed to move them that far.
@@ -93,11 +101,10 @@ export GLOBAL_ROUTE_LAYERS_TCL = $(FLOW_LEVEL)/global_route_layers.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 
 # ECO on the routed top (see flow/common/eco.tcl). Runs of more than four new
-# buffers that its setup repair strings together are taken out again. Nets
-# of 200 um and more get a diode at each input, since the ECO takes no
-# antenna round here. Its capacitance repair keeps the default margin: with
-# a 40% margin it buffered 667 nets, and the route of the changed nets stayed
-# at 700 to 900 violations after 25 iterations, with every diode or only
-# those of long nets (run top-r5).
+# buffers that its setup repair strings together are taken out again, and
+# nets of 200 um and more get a diode at each input, since the ECO takes no
+# antenna round here. Its capacitance repair keeps the default margin of 10%:
+# with 40% it buffered 667 nets of run top-r5, whose route then stayed at 700
+# to 900 violations.
 export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200

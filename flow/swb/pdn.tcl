@@ -9,16 +9,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid over the whole L
-# TopMetal2 carries the current from the six corner taps along the arms, so its straps cover
-# 60% of the layer. They stand 30 um apart and the last strap of the long arm ends 7 um below the
-# notch, because a strap that crossed the notch's foot was dropped east of the notch over its whole
-# length. Metal1 and Metal5 both run east to west, so the rails of the top's own cells drop
-# straight from the TopMetal1 spreaders.
+# TopMetal2 carries the current from the six corner taps along the arms. Its straps are 24 um
+# wide at a 30 um step, 80% of the L and 65% of the die's box, under the layer's 70% density
+# limit, and their centres stay where the taps stand. The last strap of the long arm ends 4 um
+# below the notch, because a strap that crossed the notch's foot was dropped east of the notch over
+# its whole length. Metal1 and Metal5 both run east to west, so the rails of the top's own cells
+# drop straight from the TopMetal1 spreaders.
 source [file join [file dirname [info script]] outline.tcl]
 set core_bottom [expr {[[$outline_block getCoreArea] yMin] / double($outline_dbu)}]
-set strap_width 18.0
+set strap_width 24.0
 set strap_step 30.0
-set last_centre [expr {$notch_y - 7.0 - $strap_width / 2}]
+set last_centre [expr {$notch_y - 16.0}]
 set first_centre [expr {$strap_width / 2 + fmod($last_centre - $strap_width / 2, $strap_step)}]
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
