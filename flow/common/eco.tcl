@@ -177,7 +177,14 @@ if {[env_var_exists_and_non_empty ECO_CAP_MARGIN]} {
   set cap_margin $::env(ECO_CAP_MARGIN)
 }
 repair_design -slew_margin 10 -cap_margin $cap_margin -match_cell_footprint
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint
+
+# The route of the changed nets takes back some of the repaired slack, since
+# those nets are estimated from placement. A level sets its own margin for it.
+set setup_margin 0.1
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 
 # Setup repair can string new buffers one after another on a side path and
 # then read that path as met (52 in a row on the combiner's sum, -0.89 ns at
@@ -233,7 +240,7 @@ if {[env_var_exists_and_non_empty ECO_BUFFER_CHAIN_LIMIT]} {
   # remove_buffers with no names would strip every buffer, the clock tree too
   if {[llength $chained]} {
     remove_buffers {*}[lmap name $chained {sta::find_instance $name}]
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -skip_buffering
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering
   }
 }
 

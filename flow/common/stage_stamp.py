@@ -23,7 +23,7 @@ STAGES = {
     "gpl": ["place"],
     "cts": ["cts"],
     "route": ["grt", "route"],
-    "eco": ["grt", "route"],
+    "eco": ["grt", "route", "eco"],
     "final": ["final"],
     "gds": ["final"],
     "views": ["generate_abstract"],
@@ -49,6 +49,9 @@ def read_settings(config):
 
 
 def stages_of(table, name):
+    # the project's own ECO settings, which only its ECO scripts read
+    if name.startswith("ECO_"):
+        return ["eco"]
     stages = table.get(name, {}).get("stages")
     if not stages or "All stages" in stages:
         return ["synth"]

@@ -13,7 +13,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::spine_master [[ord::get_db] findMaster sg13g2_buf_16]
-set ::spine_pitch [expr {round(425 * $dbu)}]
+set ::spine_pitch [expr {round($::env(CLOCK_SPINE_PITCH) * $dbu)}]
 
 proc ::spine_buffer {name x y input} {
   set block [ord::get_db_block]

@@ -81,6 +81,7 @@ export PRE_CTS_TCL = $(FLOW_LEVEL)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LEVEL)/post_cts.tcl
 export CTS_HOOK_FILES = $(FLOW_COMMON)/pre_cts.tcl $(FLOW_COMMON)/post_cts.tcl \
   $(FLOW_LEVEL)/clock_spine.tcl $(FLOW_LEVEL)/clock_balance.tcl
+export CLOCK_SPINE_PITCH ?= 425
 
 # routing
 # The flow's incremental route after the repairs at global route stopped

@@ -6,8 +6,8 @@ estimate_parasitics -placement
 
 # The tree builder left ring_clk buffers driving 474 fF over the die (run
 # top-r5). Clock wires longer than 450 um are split before the balance,
-# which leaves the spine, at most 425 um between its buffers, as it is.
-repair_clock_nets -max_wire_length 450
+# except on the spine, whose buffers stand a pitch apart.
+repair_clock_nets -max_wire_length [expr {max(450, $::env(CLOCK_SPINE_PITCH) + 25)}]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 

@@ -40,3 +40,9 @@ export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
+
+# ECO on the routed partition (see flow/common/eco.tcl). Its setup repair
+# reached +0.101 ns on placement estimates of the changed nets, and the
+# extracted layout then read -0.059 ns on the fetch loop (run part-e3,
+# +0.003 ns in run part-e2), so it repairs to 0.25 ns.
+export ECO_SETUP_MARGIN = 0.25
