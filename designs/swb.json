@@ -72,7 +72,8 @@
       "+test=ring",
       "+test=resets",
       "+test=far",
-      "+test=limits"
+      "+test=limits",
+      "+test=stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -72,7 +72,8 @@
       "+test=ring",
       "+test=resets",
       "+test=far",
-      "+test=limits"
+      "+test=limits",
+      "+test=stall"
     ],
     "instance": "dut.u_part0"
   },

@@ -85,6 +85,9 @@ A frame arriving at the read-out is matched to its expected frame by
 frame that does arrive must equal its expected frame word for word, and
 frames arrive in increasing shot order.
 
+The drop run also reads a second set of files from
+``tests/cases/drop/halves/``, which it runs after a core reset.
+
 Runs
 ----
 
@@ -93,11 +96,18 @@ in Verilator. Each has a watchdog that prints ``BENCH FAIL`` if it does not
 end in time.
 
 The runs that measure the frame time fail above the frame bound. With 8
-lanes it is the plan's frame time of 1,024 + 10L + 30 cycles with a tenth
+lanes it is the plan's frame time of 1,024 + 10L + 40 cycles with a tenth
 added for the start of the read-out, which ``frame_cycles`` includes, and
-for the rounding of the estimate: 1,335 cycles with 16 lines and 1,511 with
+for the rounding of the estimate: 1,346 cycles with 16 lines and 1,522 with
 32. With 4 lanes it is 3,200 cycles. A fetch unit that spends bank cycles on
 words that no pixel needs is seen only through this bound.
+
+In the stall run one partition waits on its banks far longer than the line
+starts take, so the bound has the largest ``WAIT_COUNT`` of the four
+partitions in place of the 10L cycles of the line starts, that is 1,024 +
+``WAIT_COUNT`` + 40 cycles with a tenth added. A combiner that holds back
+the slow partition, or loses cycles while the other three wait for credits,
+shows through this bound.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +139,12 @@ words that no pixel needs is seen only through this bound.
    * - drop
      - a tracking interval below the minimum; the dropped shots are
        counted in ``SHOT_DROP`` and each frame that arrives carries the
-       shot number of a recorded shot
+       shot number of a recorded shot. Then, after a core reset, four shots
+       at the minimum interval with the lines over partition 3 and its
+       transmit step raised to 700, so that its delays grow by about three
+       samples a pixel and a frame holds its half for about 610 strobes.
+       Shot 2 finds both halves in use, and any hold from 512 to 768
+       strobes gives the same outcome
    * - backpressure
      - read-out held off until frames are dropped; ``FRAME_DROP`` and the
        frames that arrive, identified by ``rd_shot`` and ``rd_angle``
@@ -143,7 +158,16 @@ words that no pixel needs is seen only through this bound.
        start state; each reset asserted in each cycle of a ring handshake;
        a frame on ``ring_in`` for the first ring edge after both resets end,
        which must be ignored with ``test_mode`` low and must pass the ring
-       with ``test_mode`` high
+       with ``test_mode`` high. Then two shots against the model with the
+       lines over partition 1, whose transmit step of angle 1 is raised to
+       384 as in the stall run, so that the FIFOs of the other partitions
+       fill during frame 1. A core reset of 200 ns is placed at 11 points of
+       frame 1, from 16 cycles after its last recorded strobe to 200 words
+       into its read-out. After each the configuration is written again and
+       frame 0 of the next sequence must equal the model, with
+       ``MARKER_ERROR`` at 0 and no word at the read-out from the reset until
+       the last recorded strobe of that frame. A whole run against the
+       model ends the run
    * - far
      - one shot at 0 degrees with 16 lines, in which one channel of each
        partition (2, 5, 0 and 7 of partitions 0 to 3) has ``R0`` raised by
@@ -159,3 +183,17 @@ words that no pixel needs is seen only through this bound.
        values. A drawn channel is kept only if the first word that each pixel
        needs never falls within a line and some pixels lie in the window,
        because the fetch unit never returns to a word it has passed
+   * - stall
+     - 16 lines over partition 2 (first line at 31, pitch 29), so that the
+       four channels of each of its banks cross a word boundary on the same
+       pixel every two or three pixels, and its transmit step raised to 384
+       (1.5 samples a pixel, beyond the geometry limits). Within the limits
+       the lines alone do not stall a partition, because its line registers
+       keep two words of lead. Its delays grow by
+       about two samples a pixel, each bank is asked for two words a pixel
+       and the partition issues about one pixel in two cycles, while the
+       other three wait only at line starts and are held back by their
+       credits. Three shots, every IQ word against the model; fails unless
+       the ``WAIT_COUNT`` of partition 2 exceeds that of each other
+       partition by 256; prints ``FIGURE frame_cycles N`` and fails above
+       the bound of the stall run

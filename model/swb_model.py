@@ -472,8 +472,8 @@ class Result:
     receive: list
 
 
-def run(top, parts, seed):
-    plan = schedule(top)
+def run(top, parts, seed, free_delay=FREE_DELAY):
+    plan = schedule(top, free_delay)
     beamformer = Beamformer(top, parts)
     words = [beamformer.frame(seed, frame.first, frame.angle) for frame in plan.frames]
     return Result(plan, plan.frames, words, beamformer.receive)

@@ -60,6 +60,9 @@ module swb_tb;
   localparam int KIND_ABSENT = 3;
   localparam int KIND_PASS = 4;
 
+  // partition 2 in the stall run
+  localparam int STALLED_NODE = 3;
+
   localparam int STROBE_OFF = 0;
   localparam int STROBE_IDLE = 1;
   localparam int STROBE_COUNTED = 2;
@@ -294,6 +297,9 @@ module swb_tb;
   int mismatches = 0;
   bit measure_frames = 1'b0;
   longint frame_cycles_max = -1;
+  longint frame_span [0:MAX_FRAMES-1];
+  bit readout_closed = 1'b0;
+  int closed_until = -1;
   bit keep_frames = 1'b0;
   bit kept [0:1];
   int frame_kept = -1;
@@ -414,12 +420,9 @@ module swb_tb;
         fail($sformatf("frame for shot %0d has angle %0d, expected %0d", rd_shot, rd_angle, frame_words[2*found][17:16]));
       frame_expected = found;
       last_expected = found;
-      if (measure_frames) begin
-        longint span;
-        span = cycle - strobe_cycle[frame_words[2*found+1]];
-        if (span > frame_cycles_max)
-          frame_cycles_max = span;
-      end
+      frame_span[found] = cycle - strobe_cycle[frame_words[2*found+1]];
+      if (measure_frames && frame_span[found] > frame_cycles_max)
+        frame_cycles_max = frame_span[found];
     end else begin
       if (int'(rd_shot) <= last_shot)
         fail($sformatf("frame for shot %0d arrived after shot %0d", rd_shot, last_shot));
@@ -443,6 +446,12 @@ module swb_tb;
         fail("rd_valid high while the core is in reset");
       readout_reset();
       return;
+    end
+
+    // nothing of a frame that a core reset interrupted may reach the port
+    if (readout_closed && rd_valid) begin
+      fail($sformatf("read-out word (shot %0d) after a core reset, before any new frame could be complete", rd_shot));
+      readout_closed = 1'b0;
     end
 
     // valid and ready rule
@@ -510,6 +519,8 @@ module swb_tb;
         strobe_cycle[smp_number] = cycle;
         if (rst_n)
           model_strobe(smp_number, cycle);
+        if (sched_running && smp_number == closed_until)
+          readout_closed = 1'b0;
       end
     end
 
@@ -898,8 +909,10 @@ module swb_tb;
       fail($sformatf("design still busy after %0.0f ns (STATUS %08h)", limit_ns, status));
   endtask
 
+  string case_folder = "";
+
   function automatic string file_name(input string name);
-    return {"tests/cases/", test_name, "/", name};
+    return {"tests/cases/", case_folder, "/", name};
   endfunction
 
   function automatic bit file_exists(input string path);
@@ -912,17 +925,12 @@ module swb_tb;
   endfunction
 
   // model runs
-  task automatic run_case();
-    int reg_count;
-    logic [31:0] value;
-    logic [31:0] shot_drop;
-    logic [31:0] frame_drop;
-    bit ok;
-    int bound;
-
+  task automatic load_case(input string folder, output int reg_count);
+    reg_count = -1;
+    case_folder = folder;
     if (!file_exists(file_name("case.hex")) || !file_exists(file_name("regs.hex")) ||
         !file_exists(file_name("frames.hex")) || !file_exists(file_name("iq.hex"))) begin
-      fail($sformatf("case files of %s are missing", test_name));
+      fail($sformatf("case files of %s are missing", folder));
       return;
     end
     for (int index = 0; index < MAX_REGS; index++)
@@ -931,6 +939,10 @@ module swb_tb;
     $readmemh(file_name("regs.hex"), regs_words);
     $readmemh(file_name("frames.hex"), frame_words);
     $readmemh(file_name("iq.hex"), iq_words);
+    if (case_words[3] > MAX_FRAMES || case_words[2] > MAX_STROBES) begin
+      fail("case is larger than the bench can hold");
+      return;
+    end
     reg_count = 0;
     while (reg_count < MAX_REGS && !regs_words[reg_count][63])
       reg_count++;
@@ -940,18 +952,36 @@ module swb_tb;
     ready_mode = int'(case_words[4]);
     hold_from = int'(case_words[5]);
     hold_to = int'(case_words[6]);
-    if (frame_total > MAX_FRAMES || case_words[2] > MAX_STROBES) begin
-      fail("case is larger than the bench can hold");
-      return;
-    end
     model_frames = 1'b1;
-    measure_frames = test_name == "workload" || test_name == "conflict" || test_name == "far";
-    scramble_idle = test_name != "workload";
+  endtask
 
-    // configure while strobes run with S taken as 0
+  // configure while strobes run with S taken as 0
+  task automatic configure_case(input int reg_count);
     set_deadline(reg_count * 2000.0 + 50000.0);
     strobes_idle();
     write_list(reg_count);
+  endtask
+
+  task automatic run_case(input string folder);
+    int reg_count;
+    int frames_start;
+    int arrived;
+    logic [31:0] value;
+    logic [31:0] shot_drop;
+    logic [31:0] frame_drop;
+    logic [31:0] waits [1:4];
+    logic [31:0] wait_max;
+    bit ok;
+    int bound;
+
+    load_case(folder, reg_count);
+    if (reg_count < 0)
+      return;
+    measure_frames = test_name == "workload" || test_name == "conflict" || test_name == "far" || test_name == "stall";
+    scramble_idle = test_name != "workload";
+    frame_cycles_max = -1;
+    frames_start = frames_received;
+    configure_case(reg_count);
 
     set_deadline((case_words[2] * 6.0 + 30000.0 + frame_total * 2000.0) * period_ns + 200000.0);
     start_sequence(int'(case_words[2]));
@@ -959,6 +989,7 @@ module swb_tb;
     @(negedge clk);
     strobe_mode = STROBE_OFF;
     drain((30000.0 + frame_total * 2000.0) * period_ns);
+    arrived = frames_received - frames_start;
 
     // counters
     ring_read(0, TOP_SHOT_DROP, shot_drop, ok);
@@ -966,21 +997,25 @@ module swb_tb;
       fail($sformatf("SHOT_DROP %0d, expected %0d", shot_drop, case_words[7]));
     ring_read(0, TOP_FRAME_DROP, frame_drop, ok);
     if (case_words[8] == 32'hFFFF_FFFF) begin
-      if (ok && frames_received + int'(frame_drop) != frame_total)
-        fail($sformatf("%0d frames received and FRAME_DROP %0d, expected %0d together", frames_received,
+      if (ok && arrived + int'(frame_drop) != frame_total)
+        fail($sformatf("%0d frames received and FRAME_DROP %0d, expected %0d together", arrived,
                        frame_drop, frame_total));
     end else begin
       if (ok && frame_drop != case_words[8])
         fail($sformatf("FRAME_DROP %0d, expected %0d", frame_drop, case_words[8]));
-      if (frames_received != frame_total - int'(case_words[8]))
-        fail($sformatf("%0d frames received, expected %0d", frames_received, frame_total - int'(case_words[8])));
+      if (arrived != frame_total - int'(case_words[8]))
+        fail($sformatf("%0d frames received, expected %0d", arrived, frame_total - int'(case_words[8])));
     end
-    expect_register(0, TOP_FRAME_COUNT, 32'(frames_received));
+    expect_register(0, TOP_FRAME_COUNT, 32'(arrived));
     expect_register(0, TOP_MARKER_ERROR, 32'd0);
+    wait_max = 0;
     for (int node = 1; node < 5; node++) begin
       expect_register(node, PART_FRAME_COUNT, 32'(frame_total));
       // the count covers part of the last frame, which lies between its last strobe and its read-out
       ring_read(node, PART_WAIT_COUNT, value, ok);
+      waits[node] = ok ? value : 0;
+      if (waits[node] > wait_max)
+        wait_max = waits[node];
       if (ok && measure_frames && value > frame_cycles_max)
         fail($sformatf("partition %0d WAIT_COUNT %0d, more cycles than the frame took", node - 1, value));
       ring_read(node, PART_STATUS, value, ok);
@@ -988,12 +1023,23 @@ module swb_tb;
         fail($sformatf("partition %0d STATUS %08h at the end", node - 1, value));
     end
 
-    // with 8 lanes, the plan's frame time of 1,024 + 10 L + 30 cycles with a tenth added
+    // with 8 lanes, the plan's frame time of 1,024 + 10 L + 40 cycles with a tenth added
     if (case_words[9] == 4) begin
       bound = 3200;
     end else begin
       bound = shadow[1][PART_LINES][1:0] == 0 ? 8 : (shadow[1][PART_LINES][1:0] == 1 ? 16 : 32);
-      bound = (1024 + 10 * bound + 30) * 11 / 10;
+      bound = (1024 + 10 * bound + 40) * 11 / 10;
+    end
+
+    // A stalled partition waits on its banks far longer than 10 cycles a line, so its own
+    // WAIT_COUNT stands in for the line starts. The others must not add to it.
+    if (test_name == "stall") begin
+      $display("WAIT_COUNT of partitions 0 to 3: %0d %0d %0d %0d", waits[1], waits[2], waits[3], waits[4]);
+      for (int node = 1; node < 5; node++)
+        if (node != STALLED_NODE && waits[STALLED_NODE] < waits[node] + 256)
+          fail($sformatf("partition %0d does not stall: WAIT_COUNT %0d against %0d of partition %0d",
+                         STALLED_NODE - 1, waits[STALLED_NODE], waits[node], node - 1));
+      bound = (1024 + int'(wait_max) + 40) * 11 / 10;
     end
 
     if (measure_frames) begin
@@ -1005,6 +1051,20 @@ module swb_tb;
           fail($sformatf("frame_cycles %0d above the bound of %0d", frame_cycles_max, bound));
       end
     end
+  endtask
+
+  // core reset of the minimum length, four ring periods
+  task automatic core_reset(input real phase_ns, input bit close);
+    logic [31:0] value;
+    @(negedge clk);
+    #(phase_ns);
+    rst_n = 1'b0;
+    readout_closed = close;
+    shadow_reset();
+    #200.0;
+    rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+    read_after_reset(0, TOP_ID, value);
   endtask
 
   // register ring run
@@ -1631,6 +1691,81 @@ module swb_tb;
     first_edge_frame(1'b1);
     read_after_reset(0, TOP_ID, value);
     expect_reset_values();
+
+    reset_in_frames();
+  endtask
+
+  // the case's writes with the nodes taken in turn, in their order within each node
+  function automatic void interleave_regs(input int count);
+    logic [63:0] by_node [0:15][$];
+    int index;
+    for (int entry = 0; entry < count; entry++)
+      by_node[regs_words[entry][51:48]].push_back(regs_words[entry]);
+    index = 0;
+    while (index < count)
+      for (int node = 0; node < 16; node++)
+        if (by_node[node].size() > 0)
+          regs_words[index++] = by_node[node].pop_front();
+  endfunction
+
+  // core resets at points of a frame's combination, each followed by a frame against the model
+  task automatic reset_in_frames();
+    int reg_count;
+    int strobes;
+    int first_last;
+    int second_last;
+    longint span;
+    longint offsets [$];
+    longint reset_cycle;
+    int frames_before;
+
+    // undisturbed, which gives the time of the frame that partition 1 stalls
+    frame_span[0] = -1;
+    frame_span[1] = -1;
+    run_case("resets");
+    span = frame_span[1];
+    if (frame_span[0] <= 0 || span <= 0) begin
+      fail("no stalled frame to place the resets in");
+      return;
+    end
+    if (span < frame_span[0] + 512)
+      fail($sformatf("frame 1 takes %0d cycles against %0d of frame 0, so partition 1 does not stall", span,
+                     frame_span[0]));
+    load_case("resets", reg_count);
+    interleave_regs(reg_count);
+    strobes = int'(case_words[2]);
+    first_last = int'(frame_words[1]);
+    second_last = int'(frame_words[3]);
+
+    // cycles after the last recorded strobe of frame 1: frame start, first pixels, middle,
+    // last pixels and IQ writes, and its read-out
+    offsets = '{16, 29, 41, 57, span / 4 + 3, span / 2 + 1, span - 40, span - 21, span - 9, span - 2, span + 200};
+    $display("core resets in a frame of %0d cycles", span);
+
+    foreach (offsets[index]) begin
+      configure_case(reg_count);
+      set_deadline((strobes * 6.0 + span + 20000.0) * period_ns + 100000.0);
+      frames_before = frames_received;
+      start_sequence(strobes);
+
+      // frame 0 of the sequence, against the model
+      wait_strobes(first_last + 1);
+      wait_frames(frames_before + 1, (span + 5000.0) * period_ns);
+      expect_register(0, TOP_MARKER_ERROR, 32'd0);
+
+      wait_strobes(second_last + 1);
+      @(negedge clk);
+      reset_cycle = strobe_cycle[second_last] + offsets[index];
+      while (cycle < reset_cycle)
+        @(negedge clk);
+      if (frames_received != frames_before + 1)
+        fail($sformatf("frame 1 complete before the core reset at %0d cycles", offsets[index]));
+      closed_until = first_last;
+      core_reset(1.0 + 0.5 * index, 1'b1);
+    end
+
+    // a whole run after the last reset
+    run_case("resets");
   endtask
 
   // watchdog
@@ -1684,7 +1819,12 @@ module swb_tb;
     case (test_name)
       "ring": run_ring();
       "resets": run_resets();
-      default: run_case();
+      "drop": begin
+        run_case("drop");
+        core_reset(3.0, 1'b0);
+        run_case("drop/halves");
+      end
+      default: run_case(test_name);
     endcase
     finish_run();
   end

@@ -41,6 +41,8 @@ class Case:
     readout: int = 0
     hold: tuple = (0, 0)
     far: list = field(default_factory=list)
+    transmit_steps: list = field(default_factory=list)
+    free_delay: int = model.FREE_DELAY
 
 
 def push_line(count, first, spacing, length):
@@ -105,6 +107,32 @@ CASES = [
     Case(name="limits", seed=0x1BADB002,
          geometry=Drawn(draw_seed=0x5EED1175, lines_field=1, angles=[0, 1], acq_delay=30),
          track_count=2, track_start=10, track_interval=512, demod_shift=10),
+
+    # Lines over partition 2 make the four channels of each of its banks cross a word boundary
+    # together. Its transmit step of 1.5 samples a pixel, beyond the geometry limits, then asks
+    # each bank for two words a pixel, so partition 2 issues about one pixel in two cycles.
+    Case(name="stall", seed=0x243F6A88,
+         geometry=Geometry(lines=16, line_pitch=29, first_line=31, depth=1600,
+                           angles=[0], acq_delay=30),
+         track_count=3, track_start=4, track_interval=512, demod_shift=10,
+         transmit_steps=[(2, 0, 384)]),
+
+    # Partition 3 needs about 3,340 bank cycles a frame, so a frame holds its half for about
+    # 610 strobes and shot 2 finds both halves in use. Any hold from 512 to 768 strobes gives
+    # the same outcome, because frame 1 waits for frame 0 and is still held at shot 3.
+    Case(name="drop/halves", seed=0x85A308D3,
+         geometry=Geometry(lines=16, line_pitch=29, first_line=530, depth=1600,
+                           angles=[0], acq_delay=30),
+         track_count=4, track_start=4, track_interval=512, demod_shift=10,
+         transmit_steps=[(3, 0, 700)], free_delay=640),
+
+    # partition 1 stalls the combiner on angle 1 only, so the frame that a reset interrupts has
+    # full FIFOs and the frame checked after the reset does not
+    Case(name="resets", seed=0x13198A2E,
+         geometry=Geometry(lines=16, line_pitch=29, first_line=-467, depth=1600,
+                           angles=[0, 0], acq_delay=30),
+         track_count=2, track_start=4, track_interval=512, demod_shift=10,
+         transmit_steps=[(1, 1, 384)]),
 ]
 
 
@@ -219,6 +247,11 @@ def move_far(case, parts):
     return added
 
 
+def steepen(case, parts):
+    for partition, angle, step in case.transmit_steps:
+        parts[partition][model.TX_PIXEL + angle] = step
+
+
 def check_receive_delays(case, receive, added):
     for partition in range(model.PARTITIONS):
         exact = geometry.squared_paths(case.geometry, partition)
@@ -246,7 +279,8 @@ def generate(case):
     else:
         parts = geometry.registers(case.geometry)
         added = move_far(case, parts)
-        result = model.run(top, parts, case.seed)
+        steepen(case, parts)
+        result = model.run(top, parts, case.seed, case.free_delay)
         check_receive_delays(case, result.receive, added)
     plan = result.schedule
 
