@@ -622,6 +622,38 @@ share is tight: a sheet model of the L fed at the six taps gives 5 to 14 mV
 against 12 mV at 1.25 times peak, so TopMetal2 needs high coverage and wide
 metal at each tap.
 
+The top's TopMetal2 straps are 24 um wide at a 30 um step, alternating
+between the rails, which covers 80% of the L and 65% of the die's box, under
+the layer's density limit of 70%. At each corner a tap is a 28 um block of
+TopMetal2 that joins three straps of its rail, and the other rail's block
+stands beyond it along the edge, so that each tap's current enters three
+straps at once. Most of the top's drop lies in the spreading of each tap's
+current into the grid, so the taps set it more than the straps do. Grid
+trials on the placed top, solved as sign-off solves them with the
+partitions' and IQ SRAMs' peak power and the six taps as sources (runs
+top-g1 to top-g4), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop at peak
+   * - 18 um straps, taps side by side on two straps (run top-r5)
+     - 15.2 mV
+   * - 24 um straps, taps side by side on two straps
+     - 11.7 mV
+   * - 24 um straps, TopMetal1 spreaders 8 um instead of 4 um
+     - 10.7 mV
+   * - 24 um straps, staggered taps on three straps
+     - 6.0 mV (VSS 4.8 mV)
+   * - 24 um straps, staggered taps on two straps
+     - 11.3 mV
+
+The staggered taps on three straps are built. The wider spreaders gained
+0.2 mV more and are left out, because their via stacks would block the
+strip's Metal2 to Metal5 tracks. Sign-off's own figure for the routed top is
+in the run record.
+
 Budgets
 -------
 

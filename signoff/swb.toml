@@ -140,8 +140,10 @@ reason = "the kit's Liberty states the read data limit as 6.4e-14 in a picofarad
 # The partitions count at their own run's power.
 [power]
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.17
-sources.VDD = [["TopMetal2", 46.0, 76.1], ["TopMetal2", 6794.0, 76.1], ["TopMetal2", 6826.0, 1756.1], ["TopMetal2", 1712.0, 1756.1], ["TopMetal2", 1714.0, 2356.1], ["TopMetal2", 14.0, 2356.1]]
-sources.VSS = [["TopMetal2", 14.0, 46.1], ["TopMetal2", 6826.0, 46.1], ["TopMetal2", 6794.0, 1726.1], ["TopMetal2", 1744.0, 1726.1], ["TopMetal2", 1682.0, 2326.1], ["TopMetal2", 46.0, 2326.1]]
+# The six taps of each rail stand at the centres of the tap blocks that
+# flow/swb/taps.tcl draws at the L's corners.
+sources.VDD = [["TopMetal2", 14.0, 226.1], ["TopMetal2", 6826.0, 226.1], ["TopMetal2", 6826.0, 1726.1], ["TopMetal2", 1712.0, 1726.1], ["TopMetal2", 1714.0, 2326.1], ["TopMetal2", 14.0, 2326.1]]
+sources.VSS = [["TopMetal2", 14.0, 76.1], ["TopMetal2", 6826.0, 76.1], ["TopMetal2", 6826.0, 1576.1], ["TopMetal2", 1712.0, 1576.1], ["TopMetal2", 1714.0, 2176.1], ["TopMetal2", 14.0, 2176.1]]
 
 # the four-state check must see an unknown control output when a reset is lost
 [[fault]]

@@ -1,8 +1,10 @@
 # supply taps
 # Each rail is fed at six TopMetal2 taps, at the five outer corners of the L and at its inside
-# corner. A tap is a 28 um block that joins two straps of its rail across the strap of the
-# other rail between them, which is cut back there, so that a tap's current enters two straps
-# at once. The two rails' blocks stand side by side along the straps.
+# corner. A tap is a 28 um block that joins three straps of its rail across the straps of the
+# other rail between them, which are cut back there, so that a tap's current enters three
+# straps at once. The two rails' blocks stand one beyond the other along the edge. Side by
+# side, the inner block cut the outer rail's second strap, so the outer rail's current left
+# its tap on one strap (73 mA at the south-west tap, run top-r5).
 # ORFS sources this file inside a procedure, so the procedures share namespace variables
 namespace eval swb_taps {
   variable block [ord::get_db_block]
@@ -12,6 +14,7 @@ namespace eval swb_taps {
   variable tap_width 28.0
   variable tap_gap 4.0
   variable spacing 2.0
+  variable strap_count 3
 }
 
 proc swb_taps::microns {value} {
@@ -142,28 +145,40 @@ proc swb_taps::add_block {net_name x1 y1 x2 y2} {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
 }
 
-# a pair of taps from x_from in direction x_step (1 or -1), on the first four straps from
+# the two taps of a corner, from x_from in direction x_step (1 or -1) and from
 # y_from in direction y_step
 proc swb_taps::add_taps {name x_from x_step y_from y_step} {
   variable tap_width
-  variable tap_gap
   variable spacing
-  set straps [lrange [straps_near [expr {$x_from + $x_step * 10.0}] $y_from $y_step] 0 3]
-  foreach first {0 1} {
-    lassign [lindex $straps $first] net_name low_a high_a
-    lassign [lindex $straps [expr {$first + 2}]] - low_b high_b
-    lassign [lindex $straps [expr {$first + 1}]] other
-    set y1 [expr {min($low_a, $low_b)}]
-    set y2 [expr {max($high_a, $high_b)}]
-    set near [expr {$x_from + $x_step * $first * ($tap_width + $tap_gap)}]
-    set far [expr {$near + $x_step * $tap_width}]
-    set x1 [expr {min($near, $far)}]
-    set x2 [expr {max($near, $far)}]
+  variable strap_count
+  set straps [straps_near [expr {$x_from + $x_step * 10.0}] $y_from $y_step]
+  set outer [lindex [lindex $straps 0] 0]
+  set near $x_from
+  set far [expr {$near + $x_step * $tap_width}]
+  set x1 [expr {min($near, $far)}]
+  set x2 [expr {max($near, $far)}]
+  set start 0
+  foreach net_name [list $outer [expr {$outer eq "VDD" ? "VSS" : "VDD"}]] {
+    set own {}
+    set index $start
+    while {[llength $own] < $strap_count} {
+      set strap [lindex $straps $index]
+      if {[lindex $strap 0] eq $net_name} {
+        lappend own $strap
+      }
+      incr index
+    }
+    set lows [lmap strap $own {lindex $strap 1}]
+    set highs [lmap strap $own {lindex $strap 2}]
+    set y1 [tcl::mathfunc::min {*}$lows {*}$highs]
+    set y2 [tcl::mathfunc::max {*}$lows {*}$highs]
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
     clear_rail $other [expr {$x1 - $spacing}] $y1 [expr {$x2 + $spacing}] $y2
     add_block $net_name $x1 $y1 $x2 $y2
     set x [expr {($x1 + $x2) / 2}]
     set y [expr {($y1 + $y2) / 2}]
     puts [format "tap %-12s %s TopMetal2 %.2f %.2f" $name $net_name $x $y]
+    set start $index
   }
 }
 
