@@ -232,3 +232,43 @@ swb_part-views`` into the partition's results folder.
      - 0
      - 480,444
      - a9c1b1b
+   * - top-t1
+     - swb, views of part-e2, combiner tree, trial to global route
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 872445d
+   * - top-g1 to top-g4
+     - swb, grid trials on the placed top of run top-t1
+     - placement, IR drop only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9814e4a
+   * - part-e3
+     - swb_part, ECO with buf_8 port buffers
+     - sign-off through slack, stopped
+     - -0.059
+     - -0.161
+     - 
+     - 0
+     - 
+     - 
+     - 75ad83c
+   * - top-r6
+     - swb, views of part-e3, combiner tree
+     - detailed route, stopped with part-e3
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 3a7fe5f

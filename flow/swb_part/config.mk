@@ -44,5 +44,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 # ECO on the routed partition (see flow/common/eco.tcl). Its setup repair
 # reached +0.101 ns on placement estimates of the changed nets, and the
 # extracted layout then read -0.059 ns on the fetch loop (run part-e3,
-# +0.003 ns in run part-e2), so it repairs to 0.25 ns.
+# +0.003 ns in run part-e2), so it repairs to 0.25 ns. Repairing that far, it
+# strung nine buf_1 in a row on a delay generator's path, which read -0.26 ns
+# once routed (run part-e4), so runs of more than four new buffers are taken
+# out again.
 export ECO_SETUP_MARGIN = 0.25
+export ECO_BUFFER_CHAIN_LIMIT = 4
