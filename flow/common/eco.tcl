@@ -300,11 +300,23 @@ if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
     if {$length < $min_length} {
       continue
     }
+    # A diode counts as a load, so a net keeps within the library's fanout
+    # limit of 8 (a ring register drove 16 pins in a trial of run top-r7).
+    set load_count 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr load_count
+      }
+    }
     foreach term [$net getITerms] {
       set inst [$term getInst]
       if {![$term isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
         continue
       }
+      if {$load_count >= 8} {
+        break
+      }
+      incr load_count
       set box [$term getBBox]
       set diode [odb::dbInst_create $block $diode_master eco_diode_[incr diode_count]]
       $diode setLocation [$box xMin] [$box yMin]

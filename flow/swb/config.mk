@@ -104,8 +104,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 # ECO on the routed top (see flow/common/eco.tcl). Runs of more than four new
 # buffers that its setup repair strings together are taken out again, and
 # nets of 200 um and more get a diode at each input, since the ECO takes no
-# antenna round here. Its capacitance repair keeps the default margin of 10%:
-# with 40% it buffered 667 nets of run top-r5, whose route then stayed at 700
-# to 900 violations.
+# antenna round here. Its capacitance repair takes a margin of 25%: at 10% it
+# only resized, and 12 long nets of a trial on the combiner tree still read
+# up to 370 fF once routed. With 40% it buffered 667 nets of run top-r5,
+# whose route then stayed at 700 to 900 violations in the congested corner.
 export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200
+export ECO_CAP_MARGIN = 25
