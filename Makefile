@@ -109,7 +109,7 @@ eco_command = $(if $(filter $(1),$(ECO_LEVELS)),$(call eco_run,$(1)),cp $(call r
 eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl $(call eco_sdc,$(1)) \
     ECO_EXTRACT_INPUT=5_3_fillcell.odb ECO_EXTRACT_STEM=5_4_eco_input RUN_LOG_NAME_STEM=5_4_eco_input && \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl $(call eco_sdc,$(1)) \
-    ECO_INPUT=5_3_fillcell.odb RUN_LOG_NAME_STEM=5_4_eco && \
+    ECO_INPUT=5_3_fillcell.odb ECO_SPEF_STEM=5_4_eco_input RUN_LOG_NAME_STEM=5_4_eco && \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl $(call eco_sdc,$(1)) \
     ECO_EXTRACT_INPUT=5_4_eco.odb ECO_EXTRACT_STEM=5_4_eco RUN_LOG_NAME_STEM=5_4_eco_output
 

@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 # and a fanout buffer sized on that drove 196 fF at 1 ns (run part-e1,
 # attempt 5).
 estimate_parasitics -placement
-read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_input_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_input_fast.spef
+read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_fast.spef
 puts "eco: timing as read"
 report_worst_slack -max
 report_worst_slack -min
@@ -66,9 +66,12 @@ foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} {
     continue
   }
+  # A delay cell that hold repair put between a port and its buffer serves
+  # as the port's buffer in a later round.
   set buffered 0
   foreach term [$net getITerms] {
-    if {[string match sg13g2_*buf_* [[[$term getInst] getMaster] getName]]} {
+    set master [[[$term getInst] getMaster] getName]
+    if {[string match sg13g2_*buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set buffered 1
     }
   }
@@ -172,11 +175,17 @@ foreach net [$block getNets] {
 # (339 fF on a chain's last flop, against 300 fF, in run part-r9). A level
 # whose new nets are long can ask for a wider capacitance margin, since
 # those nets are estimated from placement.
-set cap_margin 10
+set design_args [list -slew_margin 10 -cap_margin 10 -match_cell_footprint]
 if {[env_var_exists_and_non_empty ECO_CAP_MARGIN]} {
-  set cap_margin $::env(ECO_CAP_MARGIN)
+  lset design_args 3 $::env(ECO_CAP_MARGIN)
 }
-repair_design -slew_margin 10 -cap_margin $cap_margin -match_cell_footprint
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  lset design_args 1 $::env(ECO_SLEW_MARGIN)
+}
+if {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH]} {
+  lappend design_args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+}
+repair_design {*}$design_args
 
 # The route of the changed nets takes back some of the repaired slack, since
 # those nets are estimated from placement. A level sets its own margin for it.

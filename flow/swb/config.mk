@@ -111,3 +111,10 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200
 export ECO_CAP_MARGIN = 25
+
+# After that ECO (run top-r7), 13 buf_2 repeaters of the placement repair
+# still drove 1.0 to 1.3 mm of wire at 310 to 390 fF, and two IQ SRAM data
+# inputs read 0.70 ns of slew against 0.595 ns where 10% of margin had been
+# asked. Wires over 800 um are split, and slew is repaired with 30%.
+export ECO_MAX_WIRE_LENGTH = 800
+export ECO_SLEW_MARGIN = 30
