@@ -116,9 +116,8 @@ eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl
 # The top's ECO reads the functional constraints. In the flow's own mode the
 # paths from scan_en into the partitions (-2.3 ns, which exist in no sign-off
 # mode) were the setup repair's worst endpoints, and the repair stopped on
-# them with GRT-0703 in run top-r4. Its antenna rounds are left out (see
-# eco.tcl).
-eco_sdc = $(if $(filter swb,$(1)),FLOW_SDC=$(CURDIR)/constraints/swb_func.sdc ECO_ANTENNA_ROUNDS=0)
+# them with GRT-0703 in run top-r4.
+eco_sdc = $(if $(filter swb,$(1)),FLOW_SDC=$(CURDIR)/constraints/swb_func.sdc)
 eco_finish = cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
 
 # The partition's views are written from an SDC without drivers, one corner

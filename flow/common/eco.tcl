@@ -389,9 +389,11 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
 }
 detailed_route {*}$route_args
 
-# Rerouted long nets can break the antenna rule again. The top takes no
-# round, because the router refused the guides after its antenna repair
-# (DRT-0352, run top-r4).
+# Rerouted long nets can break the antenna rule again, and so can the small
+# gate of a hold cell at the end of a port net (four sample-bus nets at the
+# top, run top-r7). The top takes these rounds since its inside corner is no
+# longer congested; on the congested top of run top-r4 the router refused
+# the guides of the repair (DRT-0352).
 set antenna_rounds 3
 if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS]} {
   set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
