@@ -158,16 +158,28 @@ shows through this bound.
        start state; each reset asserted in each cycle of a ring handshake;
        a frame on ``ring_in`` for the first ring edge after both resets end,
        which must be ignored with ``test_mode`` low and must pass the ring
-       with ``test_mode`` high. Then two shots against the model with the
-       lines over partition 1, whose transmit step of angle 1 is raised to
-       384 as in the stall run, so that the FIFOs of the other partitions
-       fill during frame 1. A core reset of 200 ns is placed at 11 points of
-       frame 1, from 16 cycles after its last recorded strobe to 200 words
-       into its read-out. After each the configuration is written again and
-       frame 0 of the next sequence must equal the model, with
-       ``MARKER_ERROR`` at 0 and no word at the read-out from the reset until
-       the last recorded strobe of that frame. A whole run against the
-       model ends the run
+       with ``test_mode`` high. The ID of one node is read in every ring
+       cycle around a core reset released 2 ns before a rising ``clk``
+       edge, with a ring edge 2.5 to 6.2 ns after the first or the second
+       rising ``clk`` edge after the release. Every level leaves core reset
+       on the same edge, so all five nodes must take their first read in
+       the same ring cycle, counted from the cycle in which the read reaches
+       the node, and no node may take a read that it held only while its
+       core domain was in reset. The specification does not give the ring
+       cycle in which a node first sees its core domain out of reset, so the
+       nodes are compared with one another. Then two shots against the
+       model with the lines over partition 1, whose transmit step of angle
+       1 is raised to 384 as in the stall run, so that the FIFOs of the
+       other partitions fill during frame 1. A core reset of 200 ns is
+       placed at 11 points of frame 1, from 16 cycles after its last
+       recorded strobe to 200 words into its read-out. Three more resets,
+       near a quarter, a half and three quarters of frame 1, are made with
+       ``test_mode`` high and ``clk`` stopped for the whole reset, so that
+       only the asynchronous clear acts on the core. After each reset the
+       configuration is written again and frame 0 of the next sequence must
+       equal the model, with ``MARKER_ERROR`` at 0 and no word at the
+       read-out from the reset until the last recorded strobe of that
+       frame. A whole run against the model ends the run
    * - far
      - one shot at 0 degrees with 16 lines, in which one channel of each
        partition (2, 5, 0 and 7 of partitions 0 to 3) has ``R0`` raised by

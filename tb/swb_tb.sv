@@ -123,12 +123,19 @@ module swb_tb;
   real deadline_ns = 1.0e6;
 
   // clocks
+  // clk_held stops clk low without moving its later edges
+  bit clk_held = 1'b0;
+
   initial begin
     real half_period;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.695;
     half_period = period_ns / 2.0;
-    forever #(half_period) clk = ~clk;
+    forever begin
+      #(half_period);
+      if (clk || !clk_held)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -236,6 +243,8 @@ module swb_tb;
 
   // clk domain state
   longint cycle = 0;
+  real clk_rise_ns = 0.0;
+  real clk_step_ns = 0.0;
 
   int strobe_mode = STROBE_OFF;
   int strobe_restart = 0;
@@ -357,16 +366,20 @@ module swb_tb;
     end
   endfunction
 
+  function automatic void transmit_reset();
+    sched_running = 1'b0;
+    event_cycle = -1;
+    expect_push = 1'b0;
+    push_active = 1'b0;
+    sel_known = 1'b0;
+  endfunction
+
   function automatic void monitor_transmit();
     bit trig_expected;
     if (!rst_n) begin
       if (tx_trig)
         fail("tx_trig high while the core is in reset");
-      sched_running = 1'b0;
-      event_cycle = -1;
-      expect_push = 1'b0;
-      push_active = 1'b0;
-      sel_known = 1'b0;
+      transmit_reset();
       return;
     end
     trig_expected = 1'b0;
@@ -511,6 +524,9 @@ module swb_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if ($realtime - clk_rise_ns < 1.5 * period_ns)
+      clk_step_ns = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
 
     // sampled strobe
     if (smp_valid) begin
@@ -1067,6 +1083,28 @@ module swb_tb;
     read_after_reset(0, TOP_ID, value);
   endtask
 
+  // Core reset with test_mode high and clk stopped, so that only the asynchronous clear acts on
+  // the core. test_mode is changed only while rst_n and the synchronizer outputs are high.
+  task automatic held_clock_reset();
+    logic [31:0] value;
+    @(negedge clk);
+    clk_held = 1'b1;
+    test_mode = 1'b1;
+    #1.0;
+    rst_n = 1'b0;
+    readout_closed = 1'b1;
+    shadow_reset();
+    transmit_reset();
+    readout_reset();
+    #200.0;
+    rst_n = 1'b1;
+    #(period_ns);
+    clk_held = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    test_mode = 1'b0;
+    read_after_reset(0, TOP_ID, value);
+  endtask
+
   // register ring run
   int subset_nodes [$];
   int subset_addresses [$];
@@ -1505,6 +1543,81 @@ module swb_tb;
     test_mode = 1'b0;
   endtask
 
+  // Reads of one node's ID, one a ring cycle, around a core reset released 2 ns before a rising
+  // clk edge. The chosen ring edge falls 2.5 to 6.2 ns after the first (clk_edges 1) or the second
+  // (clk_edges 2) rising clk edge after the release. Read c enters the node's first stage c + 1
+  // ring cycles after the chosen edge, and the first c whose read is taken is returned.
+  task automatic release_race(input int node, input int clk_edges, output int first);
+    int slots [$];
+    int cycles [$];
+    real assert_ns;
+    real edge_ns;
+    real offset_ns;
+    real release_ns;
+    real core_ns;
+    logic [31:0] id_value;
+
+    @(negedge ring_clk);
+    #1.0;
+    assert_ns = $realtime;
+    rst_n = 1'b0;
+    shadow_reset();
+
+    // far enough on for four cycles of reads ahead of it
+    edge_ns = assert_ns + 24.0 + 50.0 * (2 * node + 6);
+    offset_ns = -1.0;
+    for (int tries = 0; tries < 40 && clk_step_ns > 0.0 && (offset_ns < 2.5 || offset_ns > 6.2); tries++) begin
+      edge_ns += 50.0;
+      offset_ns = edge_ns - clk_rise_ns - clk_step_ns * $floor((edge_ns - clk_rise_ns) / clk_step_ns);
+    end
+    if (offset_ns < 2.5 || offset_ns > 6.2) begin
+      fail("no ring edge at the wanted point of clk");
+      rst_n = 1'b1;
+      first = 99;
+      return;
+    end
+    release_ns = edge_ns - offset_ns - (clk_edges - 1) * clk_step_ns - 2.0;
+    core_ns = release_ns + 2.0 + clk_step_ns;
+
+    fork
+      begin
+        #(release_ns - $realtime);
+        rst_n = 1'b1;
+      end
+      for (int cycle_index = -4; cycle_index <= 5; cycle_index++) begin
+        while ($realtime < edge_ns + 50.0 * (cycle_index - 2 * node) - 30.0)
+          @(negedge ring_clk);
+        slots.push_back(ring_request(node, 1'b0, TOP_ID, 32'hB000_0000 | (node << 8) | (cycle_index & 'hFF),
+                                     KIND_ANY));
+        cycles.push_back(cycle_index);
+      end
+    join
+
+    id_value = node == 0 ? TOP_ID_VALUE : PART_ID_VALUE;
+    first = 99;
+    foreach (slots[index]) begin
+      int slot;
+      slot = slots[index];
+      ring_wait(slot, 100);
+      if (slot_state[slot] != SLOT_ANSWERED) begin
+        fail($sformatf("no answer from node %0d to a read in ring cycle %0d of a core reset release", node,
+                       cycles[index]));
+        slot_state[slot] = SLOT_LOST;
+      end else if (!slot_error[slot]) begin
+        if (edge_ns + 50.0 * (cycles[index] + 2) < core_ns)
+          fail($sformatf("node %0d took a read in ring cycle %0d, which it held only while its core was in reset",
+                         node, cycles[index]));
+        if (slot_answer[slot] != id_value)
+          fail($sformatf("node %0d reads ID %08h after a core reset", node, slot_answer[slot]));
+        if (cycles[index] < first)
+          first = cycles[index];
+      end
+    end
+    if (first == 99)
+      fail($sformatf("node %0d took no read within 5 ring cycles of a core reset release", node));
+    repeat (4) @(negedge ring_clk);
+  endtask
+
   task automatic run_resets();
     int slots [$];
     logic [31:0] value;
@@ -1659,6 +1772,23 @@ module swb_tb;
     expect_register(0, TOP_TRACK_COUNT, 32'd0);
     expect_register(1, PART_G_STEP, 32'd0);
 
+    // Every level leaves core reset on the same clk edge and every node treats a frame alike, so a
+    // read reaching any node in the same ring cycle after the release gets the same answer.
+    set_deadline(100000.0);
+    for (int clk_edges = 1; clk_edges <= 2; clk_edges++) begin
+      int first [0:4];
+      for (int node = 0; node < 5; node++)
+        release_race(node, clk_edges, first[node]);
+      $display("first read taken after a core reset, ring edge after clk edge %0d: ring cycle %0d %0d %0d %0d %0d",
+               clk_edges, first[0], first[1], first[2], first[3], first[4]);
+      for (int node = 1; node < 5; node++)
+        if (first[node] != first[0])
+          fail($sformatf("after a core reset node %0d takes its first read in ring cycle %0d, node 0 in %0d",
+                         node, first[node], first[0]));
+    end
+    read_after_reset(0, TOP_ID, value);
+    expect_reset_values();
+
     // each reset swept over one access, in steps of one clk cycle
     @(negedge ring_clk);
     write_slot = ring_request(4, 1'b1, PART_A0, 32'h0001_2345, KIND_NORMAL);
@@ -1716,6 +1846,7 @@ module swb_tb;
     int second_last;
     longint span;
     longint offsets [$];
+    bit held [$];
     longint reset_cycle;
     int frames_before;
 
@@ -1740,7 +1871,14 @@ module swb_tb;
     // cycles after the last recorded strobe of frame 1: frame start, first pixels, middle,
     // last pixels and IQ writes, and its read-out
     offsets = '{16, 29, 41, 57, span / 4 + 3, span / 2 + 1, span - 40, span - 21, span - 9, span - 2, span + 200};
+    held = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     $display("core resets in a frame of %0d cycles", span);
+
+    // mid-frame points again, with the reset as the only event that reaches the core
+    offsets.push_back(span / 4 + 3);
+    offsets.push_back(span / 2 + 1);
+    offsets.push_back(3 * span / 4);
+    repeat (3) held.push_back(1'b1);
 
     foreach (offsets[index]) begin
       configure_case(reg_count);
@@ -1761,7 +1899,10 @@ module swb_tb;
       if (frames_received != frames_before + 1)
         fail($sformatf("frame 1 complete before the core reset at %0d cycles", offsets[index]));
       closed_until = first_last;
-      core_reset(1.0 + 0.5 * index, 1'b1);
+      if (held[index])
+        held_clock_reset();
+      else
+        core_reset(1.0 + 0.5 * index, 1'b1);
     end
 
     // a whole run after the last reset
