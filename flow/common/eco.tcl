@@ -182,9 +182,6 @@ if {[env_var_exists_and_non_empty ECO_CAP_MARGIN]} {
 if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
   lset design_args 1 $::env(ECO_SLEW_MARGIN)
 }
-if {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH]} {
-  lappend design_args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
-}
 repair_design {*}$design_args
 
 # The route of the changed nets takes back some of the repaired slack, since

@@ -62,9 +62,11 @@ export SCAN_PORT_LOCKUP = 1
 # The routed top read up to 58% more capacitance than placement estimated on
 # the long scan, ring and sample-bus nets (475.6 fF at u_part3/scan_out[1]
 # against 300 fF, run top-r5), and 0.81 ns of slew on IQ SRAM data inputs.
-# The placement repair buffers them with that much margin, so the ECO has
-# little left to do.
-export CAP_MARGIN = 35
+# With a margin of 35% the placement repair still spaced its buf_2 repeaters
+# 1.0 to 1.3 mm apart, and 26 of them drove up to 391 fF once routed (run
+# top-r7), where the ECO cannot split a wire whose parasitics it has read
+# (EST-0104). The placement repair therefore buffers with 60%.
+export CAP_MARGIN = 60
 export SLEW_MARGIN = 30
 
 # The partitions' ring pins sit halfway up their side edges, so the buffers that repair puts on
@@ -112,9 +114,7 @@ export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200
 export ECO_CAP_MARGIN = 25
 
-# After that ECO (run top-r7), 13 buf_2 repeaters of the placement repair
-# still drove 1.0 to 1.3 mm of wire at 310 to 390 fF, and two IQ SRAM data
-# inputs read 0.70 ns of slew against 0.595 ns where 10% of margin had been
-# asked. Wires over 800 um are split, and slew is repaired with 30%.
-export ECO_MAX_WIRE_LENGTH = 800
+# After that ECO (run top-r7), two IQ SRAM data inputs read 0.70 ns of slew
+# against 0.595 ns where 10% of margin had been asked, so the ECO repairs
+# slew with 30%.
 export ECO_SLEW_MARGIN = 30
