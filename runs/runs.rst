@@ -272,3 +272,23 @@ swb_part-views`` into the partition's results folder.
      - 0
      - 
      - 3a7fe5f
+   * - part-e4
+     - swb_part, ECO setup margin 0.25 ns
+     - ECO
+     - -0.26
+     - -0.26
+     - 
+     - 0
+     - 
+     - 
+     - 3a7fe5f
+   * - part-e5
+     - swb_part, ECO setup margin 0.25 ns, buffer runs taken out
+     - whole sign-off, SIGNOFF PASS
+     - +0.025
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 1,082,490
+     - 6393482
