@@ -113,8 +113,3 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200
 export ECO_CAP_MARGIN = 25
-
-# After that ECO (run top-r7), two IQ SRAM data inputs read 0.70 ns of slew
-# against 0.595 ns where 10% of margin had been asked, so the ECO repairs
-# slew with 30%.
-export ECO_SLEW_MARGIN = 30
