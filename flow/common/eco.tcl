@@ -61,7 +61,6 @@ foreach clock [all_clocks] {
 # scan_in[2] was 250.93 times the gate area against 200 through three
 # antenna rounds (run part-e2); the buf_8's gate carries about 720 um of
 # minimum-width Metal2 under the rule.
-set inserted_ports 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} {
@@ -83,7 +82,6 @@ foreach port [$block getBTerms] {
     puts "eco: port buffer on [$port getName]"
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
       -buffer_name eco_port_[regsub -all {[\[\]]} [$port getName] _]
-    incr inserted_ports
   }
 }
 
@@ -91,7 +89,6 @@ foreach port [$block getBTerms] {
 # gets a buffer of its own beside the pin. The stitching joins a chain's
 # last flop to its scan output, and that flop can have functional loads.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set database_edits 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
@@ -125,7 +122,6 @@ foreach port [$block getBTerms] {
   [$buffer findITerm X] connect $net
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  incr database_edits
   puts "eco: port buffer on [$port getName]"
 }
 
@@ -172,18 +168,7 @@ foreach net [$block getNets] {
       [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     $buffer setPlacementStatus PLACED
   }
-  incr database_edits
   puts "eco: [$net getName] split into $groups groups"
-}
-
-# Port buffers and clock splits made in the database directly leave the
-# estimator's parasitics out of date unless insert_buffer has run before
-# them, and the repair then stopped with EST-0104 (run top-r8). In that case
-# the extraction is read again over fresh estimates.
-if {$database_edits > 0 && $inserted_ports == 0} {
-  estimate_parasitics -placement
-  read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_slow.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_SPEF_STEM)_fast.spef
 }
 
 # The routed wires load some port flops beyond what placement estimated

@@ -15,6 +15,46 @@ if {[info commands ::global_route_default] eq ""} {
   }
 }
 
+# An output port that its scan chain's lockup latch drives directly gets a
+# buffer of its own beside the pin before routing. Made by the ECO on the
+# routed top instead, these buffers were database edits that left the
+# resizer's parasitics inconsistent (EST-0104, run top-r8).
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set port_buffer_count 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set alone 1
+  set from_buffer 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set from_buffer [string match sg13g2_*buf_* [[[$term getInst] getMaster] getName]]
+    } else {
+      set alone 0
+    }
+  }
+  if {$alone && $from_buffer} {
+    continue
+  }
+  # the port keeps its net and name, the driver moves behind the buffer
+  set name [regsub -all {[\[\]]} [$port getName] _]
+  set box [$port getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  set inner [odb::dbNet_create $block port_buffer_net_$name]
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffer_count
+}
+puts "port buffers: $port_buffer_count"
+
 # The partitions' abstracts carry no antenna values, so a top net that ends
 # on a partition input, or that a partition output drives into a top gate,
 # can break the antenna rule in the GDS while check_antennas passes. Each
