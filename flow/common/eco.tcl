@@ -190,7 +190,13 @@ set setup_margin 0.1
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+# Setup is repaired only where the extracted layout misses it. The top's
+# scan lockup latches read as violating endpoints at zero slack, and the
+# repair on their paths stopped with GRT-0703 at a partition's pin where
+# nothing missed setup (run top-r9).
+if {[worst_slack -max] < 0.0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+}
 
 # Setup repair can string new buffers one after another on a side path and
 # then read that path as met (52 in a row on the combiner's sum, -0.89 ns at
