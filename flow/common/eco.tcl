@@ -258,6 +258,48 @@ if {[env_var_exists_and_non_empty ECO_BUFFER_CHAIN_LIMIT]} {
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 
+# A level can ask for a buf_4 on each buffer of buf_2 or less that drives a
+# macro input over a long net. The top's placement buffers reached IQ SRAM
+# data inputs over 460 to 520 um at 0.68 to 0.70 ns of slew against 0.595 ns
+# (runs top-r7, top-r9), which the repair left as they were.
+if {[env_var_exists_and_non_empty ECO_MACRO_DRIVER_MIN_LENGTH]} {
+  set min_length [expr {$::env(ECO_MACRO_DRIVER_MIN_LENGTH) * [$block getDbUnitsPerMicron]}]
+  set strong_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set driver ""
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        set box [$other getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$driver getMaster] getName]] < 0} {
+        continue
+      }
+      set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$length >= $min_length} {
+        $driver swapMaster $strong_master
+        incr sized
+      }
+    }
+  }
+  puts "eco: $sized macro input drivers sized to buf_4"
+}
+
 # Only new and resized cells are legalized. The others are locked, so the
 # router keeps their wires.
 set new_cells {}

@@ -105,11 +105,14 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 
 # ECO on the routed top (see flow/common/eco.tcl). Runs of more than four new
 # buffers that its setup repair strings together are taken out again, and
-# nets of 200 um and more get a diode at each input, since the ECO takes no
-# antenna round here. Its capacitance repair takes a margin of 25%: at 10% it
-# only resized, and 12 long nets of a trial on the combiner tree still read
-# up to 370 fF once routed. With 40% it buffered 667 nets of run top-r5,
-# whose route then stayed at 700 to 900 violations in the congested corner.
+# nets of 200 um and more get a diode at each input before its antenna
+# rounds. Its capacitance repair takes a margin of 25%: at 10% it only
+# resized, and 12 long nets of a trial on the combiner tree still read up to
+# 370 fF once routed. With 40% it buffered 667 nets of run top-r5, whose
+# route then stayed at 700 to 900 violations in the congested corner.
+# Buffers of buf_2 or less that drive a macro input over 300 um or more
+# become buf_4, since IQ SRAM data inputs kept 0.68 ns of slew (run top-r9).
 export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200
 export ECO_CAP_MARGIN = 25
+export ECO_MACRO_DRIVER_MIN_LENGTH = 300
