@@ -67,7 +67,7 @@ First review
      - ``scan_en`` is not registered
      - scan shift simulation (``scripts/scan_shift.py``): the partition's
        five chains and the top's 25 pass on the final netlists (runs
-       part-e1, part-e2, top-r4, top-r5)
+       part-e5, top-r10)
    * - R7
      - Resetting the handshake's held data corrupts an access in the other
        domain
@@ -228,7 +228,7 @@ change, and each was fixed in the plan.
      - low
      - each pair stage hangs whole on the tap nearest its mean position
      - the spine's report of each stage's tap in the clock tree log, and
-       sign-off hold at both corners (run top-r6)
+       sign-off hold at both corners (runs top-r7, top-r10)
    * - C6
      - A half taken as free at a pair stage would be freed while partition
        3 still holds up to 8 unissued pixels of the frame
