@@ -49,16 +49,16 @@ First review
      - one scheduler register straight to every partition's input
        register, two cycles everywhere
      - bench run spacing (intervals 517 and random spacing); timing of the
-       broadcast, +3.98 ns placed to partition 3 (run top-p3), +4.00 ns
+       broadcast, +3.98 ns placed to partition 3 (run top-p3), +4.62 ns
        routed with the sign-off extraction at the slow corner (run
-       top-r5, ``make swb-final-timing``)
+       top-r10, ``make swb-final-timing``)
    * - R5
      - IQ read data crossed the short arm in the SRAM's own cycle, with no
        slack left
      - medium
      - read data registered under each IQ SRAM, three-entry skid buffer
-     - timing of the IQ read path, +0.90 ns placed (run top-p3), +1.43 ns
-       from the SRAM to the register under its pins routed (run top-r5,
+     - timing of the IQ read path, +0.90 ns placed (run top-p3), +1.24 ns
+       from the SRAM to the register under its pins routed (run top-r10,
        ``make swb-final-timing``); bench run backpressure
    * - R6
      - A registered ``scan_en`` at the partition boundary is itself a scan
@@ -137,7 +137,8 @@ Second review
      - medium
      - setup and hold in both modes at both corners, at each level and in
        the flat timing across the hierarchy
-     - sign-off timing at both levels; the flat timing script
+     - sign-off timing at both levels (runs part-e5, top-r10); the flat
+       timing script on those runs, hold +0.130 ns slow and +0.018 ns fast
 
 Architecture changes after the first synthesis
 ----------------------------------------------

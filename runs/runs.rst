@@ -292,3 +292,43 @@ swb_part-views`` into the partition's results folder.
      - 0
      - 1,082,490
      - 6393482
+   * - top-r7
+     - swb, views of part-e5, combiner tree, ECO, staggered taps
+     - sign-off through mutants, stopped before DRC
+     - met
+     - 
+     - met
+     - 0
+     - 
+     - 
+     - 6393482
+   * - top-r8
+     - swb, placement capacitance margin 60%
+     - ECO, stopped (EST-0104, GRT-0703)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - cac3d2c
+   * - top-r9
+     - swb, scan-output port buffers before global route
+     - sign-off through mutants, stopped (one slew miss)
+     - met
+     - 
+     - met
+     - 0
+     - 
+     - 
+     - e156705
+   * - top-r10
+     - swb, macro input drivers sized in the ECO
+     - whole sign-off, SIGNOFF PASS
+     - 0.000
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 574,116
+     - 6ebc2ff

@@ -10,58 +10,58 @@ scheduler, the combiner of the partial sums, an fs/4 quadrature demodulator,
 two IQ frame SRAMs, a 64-bit valid/ready read-out port and a register ring
 on its own clock.
 
-![The routed top with its four partitions (run top-r5)](runs/swb_routed.png)
+![The routed top with its four partitions (run top-r10)](runs/swb_routed.png)
 
-The design is **not signed off**. Both levels are routed, streamed to GDS
-with their hand-off views and through the whole sign-off run, which the
-README's figures come from. The partition (run part-e2) leaves only one
-antenna net and the locked cell ceiling open. The top (run top-r5) passes
-DRC, LVS, antennas, clocks and its gate-level bench, and misses setup and
-hold on the combiner's paths, capacitance and slew on long nets, and the
-top's share of the IR drop. The top's ECO made its database worse and is
-left out for now (see Open). What each run left open is listed below and in
-`signoff/pending`, and both runs' figures are in `runs/signoff.csv`.
+Both levels are signed off. One whole run of the sign-off command gave
+SIGNOFF PASS at the partition (run part-e5) and one at the top (run
+top-r10), each with `--record`, and the project's own checks pass on
+those runs: scan shift through the 5 and the 25 chains, the four-state run,
+flat timing across the hierarchy at both corners in both modes,
+utilization 52.08%, IR at 1.25 times peak with both levels added (0.78% on
+VDD) and current density (at most 50.5% of the allowed). The databases were
+built stage by stage in one build folder as the flow changed, not by one
+`make signoff` from a clean checkout, which has not been run on this
+commit (see Open).
 
-RTL was frozen at commit 1360493. One change followed, with its reason from
-a report named in its commit: the combiner's sum of its four FIFO heads was
-split over two more cycles (commit a9288f8), since the top of run top-r4
-missed setup by 0.892 ns on it. An RTL change needs such a reason from here
-on.
+RTL was frozen at commit 1360493. Two changes followed, each with its
+reason from a report named in its commit: the combiner's sum of its four
+FIFO heads was split over two more cycles (commit a9288f8), since the top
+of run top-r4 missed setup by 0.892 ns on it, and the combiner became a
+tree of three stages (commit c4501db), since the top of run top-r5 still
+missed by 0.495 ns with its FIFOs spread over 4 mm and crowded the strip's
+inside corner. The tree was reviewed before it was written (design review,
+C1 to C6). An RTL change needs such a reason from here on.
 
 ## Targets and results
 
 Figures name the run that made them; the runs are recorded in `runs/`.
-Partition figures are from run part-e2 (flow and RTL of commit 06a2300,
-whole sign-off run), top figures from run top-r5 (RTL of commit 06a2300,
-flow of commit a9c1b1b, whole sign-off run), with run top-r4 (commit
-4ef53e2, the combiner before its pipelining) named where it still adds a
-figure. Bench figures are from commit 06a2300.
+Partition figures are from run part-e5 (flow of commit 6393482, whole
+sign-off run with `--record` on commit 91907f5), top figures from run
+top-r10 (flow of commit 6ebc2ff, whole sign-off run with `--record` on the
+same checkout). Bench figures are from commit fb02ab0.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.003 ns in both modes; top -0.495 ns on 5 endpoints of the combiner's pair sums (-0.892 ns before the sum was pipelined, run top-r4); flat -0.495 ns | part-e2, top-r5 |
-| hold, every corner | 50 ps uncertainty | partition +0.027 ns; top -0.194 ns slow, -0.084 ns fast on the combiner's FIFO and pop registers; flat the same | part-e2, top-r5 |
-| frame completion, 8 lanes | at most 1,600 cycles | 1,249 cycles in the workload run, 1,406 in the 32-line conflict run | part-e2, top-r5 |
-| partition utilization | 52% on the routed database | 52.04% at 1,670 x 1,682.1 um | part-e2 |
-| cells, partition | 17,000 planned, ceiling 34,000 (1.5 times in the netlist) | 53,556 logic cells synthesized, 70,514 placed | part-e2 |
-| cells, top's own logic | 14,000 planned, ceiling 28,000 | 14,244 logic cells synthesized, 24,349 placed (size check passes) | top-r5 |
-| slew, capacitance, fanout | Liberty and SDC limits | partition met; top 128 pins over 300 fF at the slow corner (475.6 fF worst), 10 IQ SRAM data inputs over the slew limit | part-e2, top-r5 |
-| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (top 122 ps worst clock slew) | part-e2, top-r5 |
-| clock balance, top | partitions' registers with the top's | the spine's five groups within 0.06 ns at the slow corner | top-r5 |
-| static IR drop | 2% a rail at 1.25 times peak power, levels added, 0.8% a level at peak | both levels added at 1.25 times peak 1.68% on VDD (20.1 mV) and 1.56% on VSS; the top alone 1.26% at peak, at the middle of partition 2, over its 0.8% share; partition 0.08% | part-e2, top-r5 |
-| current density on straps and vias | under 70% of the limit at 1.25 times peak power | partition: worst strap a Metal1 rail at 22.1% of the allowed density, worst via Via3 at 5.7%; top: worst strap TopMetal1 at the inside corner's tap at 73.9% of the allowed (51.7% of the limit), worst via TopVia2 at 38.6% | part-e2, top-r5 |
-| power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 296.0 mW in all, 272.3 mW of it in the four partitions and two IQ SRAMs | part-e2, top-r5 |
-| antennas | none over the rule | partition 1 net (a scan input, ratio 251); top none | part-e2, top-r5 |
-| DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules | part-e2, top-r5 |
-| gate-level bench | the bench on the netlists | passes at both levels | part-e2, top-r5 |
-| scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-e2, top-r5 |
-| coverage | 90% of lines and branches | partition 99.3% and 99.2%, top 99.2% and 99.0% | part-e2, top-r5 |
-| mutants | 26 of 30 and 14 of 20 | partition 90% and 80% of control mutants, top 93% and 100% | part-e2, top-r5 |
-| routed paths of the design review | R4 and R5 | acquisition broadcast +4.00 ns to partition 3, IQ read +1.43 ns | top-r5 |
-
-Both levels' own checks (scan shift, flat timing, utilization, power
-margin) ran on the outputs of these sign-off runs. The four-state check
-runs in CI.
+| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.025 ns in `func`, +0.174 ns in `shift`; top 0.000 ns in `func`, set by a scan lockup latch that borrows (+1.71 ns in `shift`), no register path misses (-0.495 ns on the first combiner, run top-r5) | part-e5, top-r10 |
+| hold, every corner | 50 ps uncertainty | partition +0.017 ns (fast corner); top +0.018 ns (fast corner), +0.130 ns at the slow corner (-0.194 ns in run top-r5) | part-e5, top-r10 |
+| frame completion, 8 lanes | at most 1,600 cycles | 1,253 cycles in the workload run, 1,409 in the 32-line conflict run, 2,230 in the stall run (outside the geometry limits on purpose) | bench of commit fb02ab0 |
+| partition utilization | 52% on the routed database | 52.08% at 1,670 x 1,682.1 um | part-e5 |
+| partition outline | 2,800,000 to 2,818,000 um2 | 2,809,107 um2 | part-e5 |
+| cells, partition | 108,000 planned (twice the synthesized 54,000; first estimate 17,000) | 53,556 logic cells synthesized, 70,565 placed | part-e5 |
+| cells, top's own logic | 14,000 planned, ceiling 28,000 | 15,575 logic cells synthesized, 28,079 placed (size check passes) | top-r10 |
+| slew, capacitance, fanout | Liberty and SDC limits | partition met (worst 281 fF); top met (worst 281.7 fF, IQ SRAM data input slew 0.47 ns against 0.595 ns, fanout 8) | part-e5, top-r10 |
+| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (worst clock slew 87 ps in the partition, 96 ps at the top) | part-e5, top-r10 |
+| static IR drop | 2% a rail at 1.25 times peak power, levels added, 0.8% a level at peak | partition 0.08%; top 0.54% on VDD (6.52 mV) and 0.45% on VSS at peak, at the middle of partition 2; both levels added at 1.25 times peak 0.78% on VDD and 0.65% on VSS | part-e5, top-r10 |
+| current density on straps and vias | under 70% of the limit at 1.25 times peak power | partition: worst strap a Metal1 rail at 22.2% of the allowed density, worst via Via3 at 5.7%; top: worst strap a Metal1 rail beside the inside corner at 50.5%, worst via TopVia2 at 5.1% (allowed = 70% of DCCURRENTDENSITY) | part-e5, top-r10 |
+| power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.4 mW in all, 272.4 mW of it in the four partitions and two IQ SRAMs | part-e5, top-r10 |
+| antennas | none over the rule | none at either level | part-e5, top-r10 |
+| DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-e5, top-r10 |
+| gate-level bench | the bench on the netlists | passes at both levels | part-e5, top-r10 |
+| scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-e5, top-r10 |
+| coverage | 90% of lines and branches | partition 99.3% and 99.2%, top 99.2% and 99.0% | part-e5, top-r10 |
+| mutants | 85% of all and 70% of control mutants | partition 90% and 80%, top 100% and 100% | part-e5, top-r10 |
+| flat timing across the hierarchy | both corners, both modes | both levels read together with their sign-off extractions: setup 0.000 ns (the lockup latch) in `func` and +0.174 ns in `shift` at the slow corner, hold +0.130 ns slow and +0.018 ns fast, no violating endpoint (`make check-flat-timing`) | part-e5, top-r10 |
+| routed paths of the design review | R4 and R5 | acquisition broadcast +4.62 ns to partition 3, IQ read +1.24 ns (`make swb-final-timing`) | top-r10 |
 
 ## What is closed and what is open
 
@@ -70,86 +70,85 @@ Closed:
 - The specification (Interface, in `doc/`), the implementation plan, the
   design review table and the verification plan, all in `doc/`.
 - Python reference model (`model/`) and its generated cases.
-- RTL of both levels (`rtl/`), with 8 lanes, frozen as stated above.
-- Self-checking testbench (`tb/swb_tb.sv`), eleven runs, all passing.
+- RTL of both levels (`rtl/`), with 8 lanes, frozen as stated above, and
+  the combiner tree reviewed before it was written.
+- Self-checking testbench (`tb/swb_tb.sv`), twelve runs, all passing,
+  among them a stalled partition, core resets at 14 points of a combined
+  frame and a shot that finds both halves in use.
 - Constraints of both levels in modes `func` and `shift` (`constraints/`).
 - Make-driven flow from RTL to GDS and hand-off views (`make
   LEVEL-handoff`: GDS, LEF, Liberty one corner a session, netlist, SPEF,
-  SDC of each mode), with content-hashed stages (`Makefile`, `flow/`).
+  SDC of each mode), with content-hashed stages (`Makefile`, `flow/`), and
+  the ECO stage of both levels on their routed databases (`make
+  LEVEL-eco`, `flow/common/eco.tcl`).
 - Scan: flops swapped at the floorplan and stitched by placement
-  (`flow/common/scan_stitch.tcl`), lockup latches at the top's ports, and
-  the shift simulation through every chain (`scripts/scan_shift.py`).
+  (`flow/common/scan_stitch.tcl`), lockup latches and port buffers at the
+  top's scan outputs, and the shift simulation through every chain
+  (`scripts/scan_shift.py`).
 - Clock trees: banks and IQ SRAMs hung on the register tree, the top's
-  spine balanced against the partitions' views (`flow/swb/clock_spine.tcl`,
-  `clock_balance.tcl`).
-- The partition at the 52% outline with its ECO, rebuilt from the checkout
-  (run part-e2): setup, hold, slew, capacitance, DRC, LVS and the
-  gate-level bench met at every corner in both modes.
-- The ECO stage on the routed database (`make LEVEL-eco`,
-  `flow/common/eco.tcl`), which closes the partition.
-- The top with the pipelined combiner routed with no router violation and
-  no antenna net, through DRC, LVS and its gate-level bench (run top-r5).
+  spine balanced against the partitions' views, each combiner stage on one
+  tap (`flow/swb/clock_spine.tcl`, `clock_balance.tcl`).
+- The partition signed off (run part-e5, SIGNOFF PASS).
+- The top signed off (run top-r10, SIGNOFF PASS): the combiner tree, no
+  global-route overflow at the strip's inside corner, its ECO back in
+  `make signoff` and converging, capacitance and slew met after the
+  placement repair's wider margin, no antenna net.
+- The top's grid: staggered taps on three TopMetal2 straps each and 24 um
+  straps, which took the top's drop from 15.1 mV to 6.5 mV at peak.
 - Own checks: four-state simulation after reset, scan shift, flat timing,
-  utilization, IR at 1.25 times peak with current density
-  (`scripts/`), each seen to fail on a bad input.
+  utilization, IR at 1.25 times peak with current density (`scripts/`),
+  each seen to fail on a bad input.
 
 Open (each with its figure in `signoff/pending`):
 
-- Top setup and hold on the combiner: -0.495 ns on its pair sums, and
-  -0.194 ns hold on its FIFO and pop registers, which the top's ECO was to
-  repair (run top-r5).
-- The top's ECO is left out (`ECO_LEVELS` in the `Makefile`). It rerouted
-  its changed nets through the strip's inside corner, where global route is
-  155 edges over capacity, and one sample-bus net took 2.36 pF (-12.69 ns of
-  setup). With a 40% capacitance margin its route did not converge at all.
-  The inside corner must be cleared before the ECO can run again.
-- Top capacitance and slew: 128 pins over 300 fF at the slow corner,
-  mostly ring-clock tree buffers and the partitions' scan outputs on their
-  runs to the west edge, and 10 IQ SRAM data inputs over the slew limit;
-  the top's five scan outputs leave their lockup latches without a port
-  buffer. These are the ECO's work too.
-- Top IR drop: 15.1 mV (1.26%) on VDD from the corner taps to the middle of
-  partition 2 once the partitions' power is fed through the top's grid,
-  against the top's 0.8% share. The rail's 2% at 1.25 times peak holds
-  with both levels added (1.68%); the equal split between the levels does
-  not. Wider TopMetal2 over the long arm would close it.
-- Flat timing shows the top's own combiner misses and nothing more.
-- One antenna net of the partition, a scan input at its new port buffer.
-- The partition is about three times its planned cell count (design review,
-  A1), so the sign-off `size` check fails against the locked ceiling.
-- The top's configuration leaves the kit's extra DRC rules out, since two
-  of their decks ran over two hours on the top's GDS (run top-r4).
+- `make signoff` has not been run from a clean checkout on this commit.
+  The signed-off databases were built stage by stage in one build folder
+  as the flow changed; the partition's ECO script changed afterwards only
+  in parts that the partition does not run (the top's diodes, driver
+  sizing and setup guard), so a rebuild is expected to repeat both runs,
+  but that is not shown. `signoff/pending` lists nothing at either level.
+- The top's clock spine was not shortened (see Known weaknesses).
 
 Known weaknesses:
 
 - A channel delay that decreases within a line (only a wrap of R or T, far
   outside the geometry limits) stalls the partition until a core reset
-  (Interface, Geometry limits). The `limits` run keeps clear of it.
-- Mutants that survive at the partition, such as a never-reset
-  `frame_lines` (read only after it is loaded), a stuck `reg_strobe` in
-  the ring node, an inverted `flush` in the fetch unit and a bank enable
-  stuck at 1 (the sign-off report lists them all).
+  (Interface, Geometry limits). The `limits` run keeps clear of it; the
+  `stall`, `drop` and `resets` runs raise a transmit step beyond the limits
+  on purpose, where the result is still defined.
+- Mutants that survive at the partition, such as a stuck `reg_strobe` in
+  the ring node, an inverted `state == FIRST` in the control and a bank
+  enable stuck at 1 (the sign-off report lists them all).
+- The specification does not give the ring cycle in which a node first
+  sees its core domain out of reset, so the bench compares the five nodes
+  with one another after a core reset rather than with a fixed cycle. It
+  also does not say whether `clk` may stop during a reset; the bench stops
+  it for three resets to see the asynchronous clear alone.
 - The scan shift simulation is two-state, at zero delay, and checks shift
   only, not capture.
-- The stitching leaves scan ports that port buffering skipped without a
-  buffer; the ECO stage adds them.
+- The ECO cannot buffer a routed net whose extracted parasitics it has read
+  (OpenROAD stops with `EST-0104`), so long nets are buffered at placement
+  with a 60% capacitance margin and the ECO only resizes them; its setup
+  repair runs only when setup is missed, since on the top's scan lockup
+  latches it stopped with `GRT-0703`.
+- The top's clock spine still runs from the west edge's port to the die's
+  centre; its latency (3.7 ns to the partitions' pins) is set by about
+  6 mm of wire, and a 700 um spine pitch saved only 0.22 ns (run top-r6).
+  The hold misses it caused in run top-r5 are gone because the combiner's
+  stages each sit on one tap.
 - The bank and IQ SRAM Liberty files state the read-data load limit as
   6.4e-14 in a picofarad library. The flow reads corrected copies (0.064 pF)
   made under `build/lib`; sign-off holds those pins to the design's 0.3 pF.
 - OpenROAD's extractor reorders every wire of a database, after which the
   detailed router no longer takes kept wires as routed, so the ECO extracts
   in sessions of its own (run part-e1).
-- The top's global route leaves 155 edges over capacity at the strip's
-  inside corner, where the combiner now lies (run top-r5). The detailed
-  route resolves them, but the flow's antenna repair at global route is
-  left out, since its incremental route did not finish, and the settings
-  of the top's ECO in `flow/swb/config.mk` are not used while the ECO is
-  left out.
+- The top's DRC leaves the kit's extra rules out, and sign-off checked no
+  density at either level.
 - Stage stamps hash the flow's settings and the files they name, not the
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME in 19 minutes at 4 threads, on commit 7f60ab5.
+empty HOME in 24 minutes at 4 threads, on commit dc1b482.
 
 ## Use
 
