@@ -534,7 +534,9 @@ wires through this cut and its four FIFOs around it, and global route left
 155 edges over capacity there (run top-r5). With the tree the strip keeps
 its height of 100 um, and global route must reach zero overflow before the
 detailed route starts. A strip of 150 um, with the die 50 um taller and the
-taps moved with it, is the fallback.
+taps moved with it, was the fallback; it was not needed, since every run
+with the tree routed globally with no edge over capacity (runs top-t1 and
+top-r6 to top-r10).
 
 Timing budgets
 --------------

@@ -99,14 +99,15 @@ Closed:
   utilization, IR at 1.25 times peak with current density (`scripts/`),
   each seen to fail on a bad input.
 
-Open (each with its figure in `signoff/pending`):
+Open (`signoff/pending` is empty, since nothing failed in either whole
+run):
 
 - `make signoff` has not been run from a clean checkout on this commit.
   The signed-off databases were built stage by stage in one build folder
   as the flow changed; the partition's ECO script changed afterwards only
   in parts that the partition does not run (the top's diodes, driver
   sizing and setup guard), so a rebuild is expected to repeat both runs,
-  but that is not shown. `signoff/pending` lists nothing at either level.
+  but that is not shown.
 - The top's clock spine was not shortened (see Known weaknesses).
 
 Known weaknesses:
