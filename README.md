@@ -167,7 +167,7 @@ PyYAML. The IHP SG13G2 PDK is read from `PDK_ROOT`.
 | `make swb_part-views` | the partition's abstract and one Liberty view per corner |
 | `make LEVEL-eco` | a level's ECO on its routed database (extraction, repairs, routing of the changed nets) |
 | `make LEVEL-handoff` | a level's GDS, LEF, Liberty, netlist, SPEF and SDC under `build/handoff/` |
-| `make signoff` | both levels to GDS, the sign-off command at each level, then the project's own checks (not yet passing) |
+| `make signoff` | both levels to GDS, the sign-off command at each level, then the project's own checks |
 | `make swb-final-timing` | the finished top's worst paths, acquisition broadcast, IQ read path, sample bus and partial sums, on the sign-off run's extraction |
 | `make own-checks` | scan shift, four-state, flat timing, utilization, IR and current density |
 | `python3 tests/gen_cases.py` | regenerates the model's cases |
