@@ -12,16 +12,16 @@ on its own clock.
 
 ![The routed top with its four partitions (run top-r10)](runs/swb_routed.png)
 
-Both levels are signed off. One whole run of the sign-off command gave
-SIGNOFF PASS at the partition (run part-e5) and one at the top (run
-top-r10), each with `--record`, and the project's own checks pass on
-those runs: scan shift through the 5 and the 25 chains, the four-state run,
-flat timing across the hierarchy at both corners in both modes,
-utilization 52.08%, IR at 1.25 times peak with both levels added (0.78% on
-VDD) and current density (at most 50.5% of the allowed). The databases were
-built stage by stage in one build folder as the flow changed, not by one
-`make signoff` from a clean checkout, which has not been run on this
-commit (see Open).
+Both levels pass the sign-off command. One whole run gave SIGNOFF PASS at
+the partition (run part-e5) and one at the top (run top-r10), each with
+`--record`, and the project's own checks pass on those runs: scan shift
+through the 5 and the 25 chains, the four-state run, flat timing across
+the hierarchy at both corners in both modes, utilization 52.08%, IR at
+1.25 times peak with both levels added (0.78% on VDD) and current density
+(at most 50.5% of the allowed). The design is **not yet signed off** as
+the project defines it, because that takes one `make signoff` from a clean
+checkout, and the databases of these runs were built stage by stage in one
+build folder as the flow changed (see Open).
 
 RTL was frozen at commit 1360493. Two changes followed, each with its
 reason from a report named in its commit: the combiner's sum of its four
@@ -88,8 +88,8 @@ Closed:
 - Clock trees: banks and IQ SRAMs hung on the register tree, the top's
   spine balanced against the partitions' views, each combiner stage on one
   tap (`flow/swb/clock_spine.tcl`, `clock_balance.tcl`).
-- The partition signed off (run part-e5, SIGNOFF PASS).
-- The top signed off (run top-r10, SIGNOFF PASS): the combiner tree, no
+- The partition through the whole sign-off (run part-e5, SIGNOFF PASS).
+- The top through the whole sign-off (run top-r10, SIGNOFF PASS): the combiner tree, no
   global-route overflow at the strip's inside corner, its ECO back in
   `make signoff` and converging, capacitance and slew met after the
   placement repair's wider margin, no antenna net.
