@@ -1,5 +1,5 @@
-part-e5: the partition signed off
-=================================
+part-e5: the partition's SIGNOFF PASS
+=====================================
 
 The partition's ECO on the routed database of run part-e2, 8 threads, flow
 of commit 6393482, then ``make swb_part-handoff`` and ``signoff run
