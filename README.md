@@ -149,7 +149,8 @@ Known weaknesses:
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME in 24 minutes at 4 threads, on commit dc1b482.
+empty HOME at 4 threads on commit dc1b482 (24 minutes) and again on commit
+d6d9b6f (23 minutes), after which only documents changed.
 
 ## Use
 
