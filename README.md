@@ -150,7 +150,7 @@ Known weaknesses:
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
 empty HOME at 4 threads on commit dc1b482 (24 minutes) and again on commit
-d6d9b6f (23 minutes), after which only documents changed.
+d6d9b6f (19 minutes), after which only documents changed.
 
 ## Use
 
