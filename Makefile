@@ -215,21 +215,29 @@ check-fourstate:
 
 # Whole sign-off: both levels from the checkout to GDS with their hand-off
 # views, the command at each level, then the project's own checks. Every step
-# runs, and the target fails if any did. Items still open are listed in
-# signoff/pending.
+# runs, and the target fails if any did. The partition's sign-off runs while
+# the top is built, and the top's sign-off waits for it, because the top's IR
+# check reads the partition's power from that run. Items still open are listed
+# in signoff/pending.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-swb_part signoff-swb own-checks
-signoff: swb_part-handoff swb-handoff
+signoff: swb_part-handoff
 	status=0; \
+	$(MAKE) --no-print-directory swb-handoff > build/swb_flow.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory signoff-swb_part || status=1; \
+	wait $$top || { status=1; cat build/swb_flow.log; }; \
+	tail -n 20 build/swb_flow.log; \
 	$(MAKE) --no-print-directory signoff-swb || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 signoff-swb_part: swb_part-handoff
-	signoff run signoff/swb_part.toml -j $(NUM_CORES) --out build/signoff/swb_part
+	signoff run signoff/swb_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/swb_part
 
 signoff-swb: swb-handoff
-	signoff run signoff/swb.toml -j $(NUM_CORES) --out build/signoff/swb
+	signoff run signoff/swb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/swb
 
 # the project's own checks, each of which fails on a missing input
 OWN_CHECKS = check-scan-swb_part check-scan-swb check-fourstate check-flat-timing \
