@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, by readers who had
-no part in it and were given only the requirements and the plan. Each
+The plan was reviewed twice before the RTL was written, against the
+requirements and the plan alone, apart from its writing. Each
 finding below was shown with a concrete failing case, and each was fixed in
 the plan and the interface specification. No requirement was eased. The last
 column names the testbench run, assertion or timing report that fails on the
@@ -164,8 +164,8 @@ Architecture changes after the first synthesis
      - the partition keeps its width and takes the height that 52%
        utilization gives; the long arm grows by the same amount, and the
        notch keeps its size above it, so the die grows in height
-     - the floorplan check in CI (utilization and outline); the placement
-       runs of both levels
+     - the floorplan check in CI (utilization), the sign-off goal on the
+       partition's die area and the placement runs of both levels
 
 Review of the combiner tree
 ---------------------------
@@ -173,7 +173,7 @@ Review of the combiner tree
 The combiner was changed from four FIFOs with one pop into a tree of three
 stages (Implementation plan, Combiner), after its sum missed setup on the
 routed top (run top-r5). The changed plan was reviewed before the RTL
-change by a reader given only the requirements and the plan, who worked the
+change against the requirements and the plan alone. The review worked the
 credit round trips, a partition stalled for 40 cycles and then another, a
 partner absent for 1,000 cycles, 300 random stall patterns, a dropped shot,
 a frame with no free IQ buffer, each reset in mid-frame and all 256
@@ -220,14 +220,16 @@ change, and each was fixed in the plan.
      - The frame-time figures and the frame start of about 30 cycles did
        not hold the combiner's added cycles
      - low
-     - frame start of about 40 cycles, at most 1,384 cycles with 32 lines
+     - frame start of about 40 cycles, about 1,384 cycles with 32 lines
      - bench runs workload, conflict and far (``FIGURE frame_cycles``)
    * - C5
      - The clock plan did not say which tap clocks stages A and B, which
        lie between two partitions' taps, so the skew on their hops and
        inside them was not budgeted
      - low
-     - each pair stage hangs whole on the tap nearest its mean position
+     - each stage hangs whole on one tree, the tap nearest its mean
+       position when most of it lies in the strip and the register root
+       otherwise
      - the spine's report of each stage's tap in the clock tree log, and
        sign-off hold at both corners (runs top-r7, top-r10)
    * - C6

@@ -12,8 +12,7 @@ and buffer the IQ frames and send them out. A register ring on its own clock
 runs through the top and every partition.
 
 The ports, registers and the bit-exact function are specified in the
-interface specification. This page gives the structure, the clocking, the
-floorplan and the budgets, with the derivations of the main sizes.
+interface specification.
 
 Data flow
 ---------
@@ -149,8 +148,9 @@ them, about 10 cycles. The frame start adds the first line preparation (about 20
 cycles), the partition's pipeline (about 6), the combiner (9), the
 demodulator and the IQ writer, about 40 cycles. A frame of L lines therefore
 takes about 1,024 + 10L + 40 cycles from its last recorded strobe to its
-last IQ pixel, at most 1,384 with 32 lines, against the bound of 1,600. With 4 lanes each
-pixel takes two cycles and the bound is 3,200.
+last IQ pixel, about 1,384 with 32 lines against the bound of 1,600 (the
+32-line conflict run measured 1,409). With 4 lanes each pixel takes two
+cycles and the bound is 3,200.
 
 Combiner
 ~~~~~~~~
@@ -273,8 +273,8 @@ Sizing parameter
 ``LANES`` (in ``swb_pkg``) is 8. Values between 4 and 8 give the
 throughput of 4, so only 4 and 8 are built. The frame bound of 1,600 cycles
 needs 8 lanes, since 4 lanes take two cycles a pixel and at least 2,048
-cycles a frame. At 8 lanes the partition synthesizes to 57,804 cells and
-5,639 flip-flops (run part-r5), against the planned 17,000 cells and the
+cycles a frame. At 8 lanes the partition holds 57,804 cells at the
+floorplan and 5,639 flip-flops (run part-r5), against the planned 17,000 cells and the
 ceiling of 34,000. The lanes are about a quarter of the logic, so 4 lanes
 would not bring the partition near the plan either. The excess is in the
 flip-flops that the architecture itself sets (three line registers a
@@ -284,8 +284,9 @@ generators with eight parallel candidates each. No function was removed;
 the outline follows the area instead (Partition outline).
 
 The partition's planned size is therefore 108,000 cells, twice the 54,000
-that it synthesizes to with 8 lanes (53,556 logic cells in runs part-e1 and
-part-e2), in the same proportion as the first ceiling of 34,000 to the
+that it synthesizes to with 8 lanes (53,556 logic cells as the sign-off
+command counts them, 61,002 cells with buffers and ties, in run part-e5),
+in the same proportion as the first ceiling of 34,000 to the
 first estimate of 17,000, which stays here as the requirements give it. The
 difference is the flip-flops and candidates above (design review, A1).
 
@@ -313,8 +314,8 @@ ring handshakes (request, acknowledge and the core-reset status through
 two-stage synchronizers, with the address, data, write flag and read data
 held stable while they are sampled) and the reset synchronizers. In the
 constraints each crossing keeps a bound by ``set_max_delay
--ignore_clock_latency`` of one period of the faster clock, with the hold
-check removed, so no clock group hides a path.
+-ignore_clock_latency`` of one functional ``clk`` period (8.695 ns) in every
+mode, with the hold check removed, so no clock group hides a path.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain at both
 levels. Each is asserted asynchronously and released through a two-stage
@@ -370,20 +371,23 @@ At the top, ``clk`` runs in a trunk of ``sg13g2_buf_16`` from the port along
 the strip to the die's centre, at most 425 um between buffers. From there a
 balanced binary tree of two levels reaches the four partitions' centres,
 where each leaf drives its partition's clock pin and a tap for the strip
-registers above that partition. Stages A and B of the combiner each hang
-whole on the tap nearest their mean position, so that no short path inside
-a stage runs between two taps' trees. The top's other sinks (scheduler,
+registers above that partition. Each stage of the combiner hangs whole on
+one tree, so that no short path inside a stage runs between two taps'
+trees: on the tap nearest its mean position if most of its registers lie
+in the strip, and on the register root otherwise. In run top-r10 stage B
+hangs on the tap of partition 2, and stages A and C, which the placer drew
+into the short arm, on the register root. The top's other sinks (scheduler,
 stage C and the combiner's output registers, demodulator, IQ buffer,
-read-out and the lockup latches) hang on one root beside the tree's root, and the tree builder builds the trees below that
-root, below the four taps and below every clock gate. The IQ SRAMs are
+read-out and the lockup latches) hang on one root beside the tree's root,
+and the tree builder builds the trees below that root, below the four taps and below every clock gate. The IQ SRAMs are
 placed on the tree as the banks are in the partition. ``ring_clk`` is left
 to the tree builder at both levels, since it has a 50 ns period and carries
 only the ring.
 
 A partition's registers are clocked at its pin's arrival plus the insertion
-delay of its timing view (1.98 ns at the slow corner, the mean of the
+delay of its timing view (2.05 ns at the slow corner, the mean of the
 shortest and longest tree path in the view of the routed partition of run
-part-r9). Once the trees are built, the
+part-e5). Once the trees are built, the
 flow adds buffers ahead of the early side until the mean arrival of the
 top's registers outside the strip equals the mean of the partitions', and
 the mean of each strip tap equals its partition's, each within half a
@@ -398,7 +402,7 @@ fills the notch at the upper right, 5,110 by 610 um, which is kept free on
 every layer by placement and routing blockages. The hand-off LEF marks the
 L with an OVERLAP shape. The partitions set the height of the long arm below
 the notch, so the die is 6,840 um wide and H + 730 um tall for a partition
-height H: 2,431 um with the outline of 1,701 um derived below. The first plan
+height H: 2,412.1 um with the outline of 1,682.1 um derived below. The first plan
 had partitions 960 um tall and a die of 6,840 by 1,690 um; the partition
 outgrew it at the first synthesis (design review, A1), and the notch kept its
 size.
@@ -417,7 +421,7 @@ transmit, read-out, ring, clock, reset and test ports leave on the short
 arm's west edge. The sample bus enters from the notch edges in the capture
 block's channel order: channels 0 to 7 on the notch's west edge near its
 foot, channels 8 to 31 on its south edge above their partitions.
-``smp_valid`` enters at the middle of the notch's south edge, halfway
+``smp_valid`` enters on the notch's south edge at x 3,420 um, halfway
 between the gaps of partitions 0 and 3, so that its longest run to a
 partition is half the row (run top-p2).
 
@@ -460,9 +464,8 @@ H is 1,682.1 um (445 rows, 443 of them in the core), with a free area of
 2,078,486 um2 and an estimated 52.0%. Routed at that outline (run part-r10,
 with the ring pins raised as well) the cells take 1,077,347 um2, which is
 51.8% (``scripts/utilization.tcl``). The outline is 1,670 x 1,682.1 um, with
-the core from (4.8, 3.78) to (1,665.12, 1,678.32), and it is applied to the
-floorplan with the partition of that run, which is not yet part of the
-landed design. The die is then 6,840 x 2,412.1 um.
+the core from (4.8, 3.78) to (1,665.12, 1,678.32). It is in use from
+commit 762a54d, and the die is 6,840 x 2,412.1 um.
 
 Pins and tracks
 ~~~~~~~~~~~~~~~
@@ -532,8 +535,9 @@ strip and the foot of the short arm, which brings the corner to 259 of 333
 tracks in the strip alone. The first combiner put 84 partial-sum and credit
 wires through this cut and its four FIFOs around it, and global route left
 155 edges over capacity there (run top-r5). With the tree the strip keeps
-its height of 100 um, and global route must reach zero overflow before the
-detailed route starts. A strip of 150 um, with the die 50 um taller and the
+its height of 100 um. The flow lets global route finish with congestion,
+so that its map can be read, and a run goes on to the detailed route only
+with no edge over capacity in its record. A strip of 150 um, with the die 50 um taller and the
 taps moved with it, was the fallback; it was not needed, since every run
 with the tree routed globally with no edge over capacity (runs top-t1 and
 top-r6 to top-r10).
@@ -599,13 +603,22 @@ part-r11). The last misses of the routed partition are mended by the ECO
 stage (``make swb_part-eco``, ``flow/common/eco.tcl``) on its routed
 database. It extracts the layout with each corner's capacitance, as
 sign-off does, buffers the ports that meet logic directly, repairs slew,
-capacitance and fanout, then setup to 0.1 ns and hold to 0.06 ns. Only the
-new and resized cells are legalized, and only their nets are routed again.
-At the top, whose new nets are long, the ECO repairs capacitance with a
-margin of 40% instead of 10%, takes out runs of more than four new buffers
-that its setup repair strings together, and puts a diode beside each input
-on a changed net, since the router refused the guides of the flow's antenna
-repair there.
+capacitance and fanout with a 10% margin, then setup and hold (0.06 ns).
+Setup is repaired only where the extracted layout misses it, to 0.25 ns in
+the partition, since the rerouted nets take back part of the repair. Runs
+of more than four new buffers that the setup repair strings together are
+taken out and the path is repaired again by sizing alone. Only the new and
+resized cells are legalized, only their nets are routed again, and up to
+three rounds of antenna repair follow.
+
+The top's ECO differs in three settings. Its new nets are long, so it
+repairs capacitance with a 25% margin. It sizes a ``buf_1`` or ``buf_2``
+that drives an SRAM input on a net spanning 300 um or more up to
+``buf_4``. It puts a diode beside the inputs of each changed net spanning
+200 um or more, as long as the net keeps within the fanout limit of eight
+loads with its diodes. Long nets are buffered earlier, at placement with a
+60% capacitance margin, because the ECO cannot buffer a net whose extracted
+parasitics it has read.
 
 Power
 -----
@@ -646,7 +659,8 @@ top-g1 to top-g4), gave:
 
    * - grid
      - VDD drop at peak
-   * - 18 um straps, taps side by side on two straps (run top-r5)
+   * - 18 um straps, taps side by side on two straps (trial on the
+       database of run top-r5)
      - 15.2 mV
    * - 24 um straps, taps side by side on two straps
      - 11.7 mV
@@ -681,6 +695,6 @@ Budgets
    * - partition utilization
      - 52% on the routed database
    * - frame completion
-     - 1,384 cycles with 8 lanes and 32 lines, bound 1,600
+     - about 1,384 cycles with 8 lanes and 32 lines (1,409 measured), bound 1,600
    * - IR drop
      - 0.8% a level at peak power

@@ -5,8 +5,8 @@ The partition was built again from synthesis at 1,670 x 1,682.1 um (the
 outline derived in the plan, Partition outline), with the ring pins at the
 top of the logic band, 20 um below the north banks' halo, and each bank
 clocked from the branch one level above its nearest leaf instead of beside
-the leaf. These changes were made in a checkout of their own and are not
-part of this landing.
+the leaf. These changes were not committed with this run. They were
+committed with run part-r11 (commit 762a54d).
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ net in a loop whose variable also named the bank's clock terminal, so the
 bank's own clock pin was dropped from its new net and the tree buffer above
 the leaf was joined to the bank's clock net as a second driver. The loop
 variable now has a name of its own. The partition was built from synthesis
-at 1,670 x 1,682.1 um, 8 threads, with the flow of this landing.
+at 1,670 x 1,682.1 um, 8 threads, with the flow of commit 762a54d.
 
 .. code-block:: text
 

@@ -4,8 +4,8 @@ part-s1: floorplan and grid on a stand-in netlist
 Before the partition RTL was complete, the floorplan, pins and power grid
 were brought up on a stand-in ``swb_part`` with the real ports, the four
 banks behind ``swb_sram_512x64`` (``u_bank0`` to ``u_bank3``), a clock gate,
-the reset synchronizers and about 300 flops. The netlist lived in the
-scratch area and is not part of the repository.
+the reset synchronizers and about 300 flops. The netlist was kept outside
+the repository.
 
 Grid channels
 -------------

@@ -4,7 +4,9 @@ Runs
 Timing is setup at the slow corner with 5% derates and 260 ps of
 uncertainty, and hold over both corners. Overflow is that of global
 routing. Area is the standard cell area without fill. The record of each
-run is in the file of the same name. Rows with a routed database give the
+run is in the file of the same name, except for runs recorded with the run
+they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
+part-e5, and top-r9 and top-r10 in top-r8. Rows with a routed database give the
 sign-off command's figures (extracted parasitics, every corner). The top
 reads the partition's views, written from its routed database by ``make
 swb_part-views`` into the partition's results folder.
@@ -92,6 +94,36 @@ swb_part-views`` into the partition's results folder.
      - 
      - 970,151 (placed)
      - 163f802
+   * - top-s1
+     - swb, stand-in netlist and partition abstract
+     - floorplan and grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - uncommitted
+   * - top-p1
+     - swb, stand-in partition views
+     - repair after placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - uncommitted
+   * - top-c1
+     - swb, placement of top-p1
+     - clock tree, stock settings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - uncommitted
    * - top-p2
      - swb, part-r6 views, 6,840 x 2,431 um
      - repair after placement
@@ -161,7 +193,7 @@ swb_part-views`` into the partition's results folder.
      - 139
      - 
      - 
-     - this commit
+     - 77d9483
    * - part-r10
      - swb_part, 1,670 x 1,682.1 um, ring pins raised
      - sign-off stopped (bank clock nets broken)
@@ -171,7 +203,7 @@ swb_part-views`` into the partition's results folder.
      - 0
      - 0
      - 1,077,347
-     - not landed
+     - uncommitted
    * - part-r11
      - swb_part, 1,670 x 1,682.1 um, bank clocks mended
      - sign-off (layout, logic and timing groups)
@@ -242,6 +274,16 @@ swb_part-views`` into the partition's results folder.
      - 
      - 
      - 872445d
+   * - top-t2
+     - swb, tree of top-t1 with a 700 um spine pitch
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - uncommitted
    * - top-g1 to top-g4
      - swb, grid trials on the placed top of run top-t1
      - placement, IR drop only

@@ -3,7 +3,7 @@ top-p1: placement of the top on stand-in partition views
 
 The top RTL was placed at 8.695 ns with the floorplan, pins and grid of
 top-s1. The partition's database does not exist yet, so ``swb_part`` entered
-as a stand-in abstract (``SWB_PART_VIEWS`` pointed at the scratch area), whose
+as a stand-in abstract kept outside the repository (``SWB_PART_VIEWS`` pointed at it), whose
 Liberty holds the top to the partition's own port budgets: a sample input
 must arrive by 5.0 ns, ``acq_start`` and ``acq_angle`` by 6.0 ns,
 ``ps_credit`` by 4.0 ns, and the partial sums leave 4.0 ns before the edge.

@@ -263,10 +263,10 @@ annotated) finds no miss that the top alone does not show:
    shift  fast        5.678       0.000      0     -0.084      -0.826     23
    FLAT TIMING FAIL
 
-The layout picture ``runs/swb_routed.png`` is the routed database of this
-run, drawn by ``scripts/swb_layout_image.py``. The
-combiner's cells lie at the inside corner, with its FIFOs along the strip
-toward their partitions.
+The layout picture of this run, drawn by ``scripts/swb_layout_image.py``,
+was committed as ``runs/swb_routed.png`` and later replaced by the picture
+of run top-r10. In it the combiner's cells lie at the inside corner, with
+its FIFOs along the strip toward their partitions.
 
 Routed paths of the design review
 ---------------------------------

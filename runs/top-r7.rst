@@ -67,10 +67,11 @@ What was left:
   parasitics it had read; a second ECO round on the first round's
   extraction stopped the same way. The placement repair now buffers with
   a 60% margin instead of 35%.
-* Two IQ SRAM data inputs at 0.70 ns of slew, repaired with a 10% margin.
-  With 30% the ECO stopped with the same ``EST-0104`` (run top-r8), since
-  it then buffers routed nets, so these stay with the placement repair's
-  30% slew margin.
+* Two IQ SRAM data inputs at 0.70 ns of slew against 0.595 ns, which the
+  ECO's repair at a 10% margin left as they were. With a 30% margin the ECO
+  stopped with the same ``EST-0104`` (run top-r8), since it then buffers
+  routed nets. These inputs stayed over the limit until the ECO sized their
+  drivers to ``buf_4`` in run top-r10.
 * Four antenna nets, each a sample-bus port net ending on a hold cell that
   the ECO put between the port and its buffer. The top's ECO now takes the
   antenna rounds that the partition's takes, since the router no longer

@@ -2,11 +2,11 @@ top-s1: floorplan, pins and grid of the top
 ===========================================
 
 The floorplan, pins and power grid of ``swb`` were brought up before the
-top RTL was complete, on a scratch netlist with the real ports, two IQ SRAMs
+top RTL was complete, on a stand-in netlist with the real ports, two IQ SRAMs
 behind ``swb_sram_512x64`` and about 18,000 cells, and on a stand-in abstract
 of ``swb_part`` (1,670 x 960 um, its north pins in the 80 um gap, ``ring_in``
 and ``ring_out`` on the side edges, TopMetal1 supply straps, slow, typical and
-fast Liberty with fixed arcs). Both lived in the scratch area. The steps below
+fast Liberty with fixed arcs), both kept outside the repository. The steps below
 were then repeated on the real top RTL, with the same results.
 
 Grid channels
