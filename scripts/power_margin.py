@@ -87,6 +87,11 @@ foreach net [$block getNets] {
     }
   }
 }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  puts $out [join [list block [$inst getName] [[$inst getMaster] getName] {*}[corners [$inst getBBox]] -] \t]
+}
+puts $out [join [list die - - {*}[corners [$block getDieArea]] -] \t]
 close $out
 """
 
@@ -217,6 +222,7 @@ class Level:
             report = json.loads(path.read_text())
         except (OSError, ValueError) as error:
             raise Failure(f"{self.label}: cannot read {path}: {error}")
+        self.report = report
         checks = report.get("checks", {})
         for check in ("power", "ir"):
             if check not in checks:
@@ -288,6 +294,8 @@ class Level:
         kit_libs = KIT / "lib"
         shortfall = 0.0
         self.charges = []
+        self.srams = []
+        self.hardened = None
         cells = sorted({cell for cell, _ in self.instances.values()})
         for cell in cells:
             copies = [(name, milliwatts) for name, (master, milliwatts) in self.instances.items() if master == cell]
@@ -298,6 +306,8 @@ class Level:
                 energy, kind, energies = sram_access_pj(libs[0])
                 need = energy / period
                 extra = float(added.get(cell, 0.0))
+                self.srams.append({"cell": cell, "copies": copies, "kind": kind, "energies": energies,
+                                   "lib": libs[0].name, "need_mw": need, "added_mw": extra})
                 self.charges.append(f"{cell}: {len(copies)} copies; a {kind} takes {energy:.4g} pJ on {libs[0].name} "
                                     f"(read {energies['read']:.4g} pJ), {need:.4g} mW at {clock} {period:g} ns; "
                                     f"workload {min(w for _, w in copies):.4g} to {max(w for _, w in copies):.4g} mW "
@@ -305,6 +315,7 @@ class Level:
             elif part is not None and cell == part.top:
                 need = part.peak_mw
                 extra = float(added.get(cell, part.power_mw))
+                self.hardened = {"cell": cell, "copies": copies, "peak_mw": need, "added_mw": extra}
                 self.charges.append(f"{cell}: {len(copies)} copies at {part.peak_mw:.4g} mW peak, "
                                     f"counted with {extra:.4g} mW")
             else:
@@ -318,6 +329,7 @@ class Level:
                 self.faults.append(f"sign-off's power is below peak power: power.macro_mw.{cell} "
                                    f"needs at least {need - least:.4g} mW (now {extra:g})")
         self.top = design.get("top")
+        self.clock, self.period_ns = clock, period
         self.peak_mw = self.power_mw + shortfall
         self.peak_ratio = self.peak_mw / self.power_mw
         self.factor = PEAK_MARGIN * self.peak_ratio
@@ -330,6 +342,7 @@ class Level:
         if not self.nets:
             raise Failure(f"{self.label}: no voltage file in {folder}")
         self.drops = {}
+        self.points = {}
         self.terminals = set()
         for net in self.nets:
             path = folder / f"{net}.voltage.csv"
@@ -347,13 +360,20 @@ class Level:
             except ValueError:
                 raise Failure(f"{self.label}: {path} holds a voltage that is not a number")
             power = sum(volts) / len(volts) > self.supply_v / 2
-            for row, value in zip(rows, volts):
+            drops = [(self.supply_v - value) if power else value for value in volts]
+            for row, drop in zip(rows, drops):
                 self.terminals.add((row["Layer"], row["X location"], row["Y location"]))
-                drop = (self.supply_v - value) if power else value
                 if worst is None or drop > worst[0]:
                     worst = (drop, row)
             self.drops[net] = {"mv": worst[0] * 1e3, "at": worst[1]["Instance"].replace("\\", ""),
                                "xy": (worst[1]["X location"], worst[1]["Y location"])}
+            # the file gives volts to 1 uV, so several terminals may share the worst drop
+            self.drops[net]["tied"] = [row for row, drop in zip(rows, drops) if drop >= worst[0] - 0.5e-6]
+            try:
+                self.points[net] = [(float(row["X location"]), float(row["Y location"]), drop, row["Instance"])
+                                    for row, drop in zip(rows, drops)]
+            except ValueError:
+                raise Failure(f"{self.label}: {path} holds a location that is not a number")
         # every terminal counts here, fill and tie cells too, so the files may show a little
         # more than the report. Less would mean that they are not the report's.
         largest = max(drop["mv"] for drop in self.drops.values())
@@ -363,13 +383,13 @@ class Level:
 
     # current density
 
-    def read_shapes(self):
+    def read_shapes(self, threads=4):
         with tempfile.TemporaryDirectory() as scratch:
             shapes = Path(scratch) / "shapes.tsv"
             script = Path(scratch) / "dump.tcl"
             script.write_text(DUMP)
             env = dict(os.environ, MARGIN_ODB=str(self.odb()), MARGIN_SHAPES=str(shapes), TMPDIR="/tmp")
-            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", str(script)],
+            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), str(script)],
                                     env=env, capture_output=True, text=True)
             if result.returncode or not shapes.exists():
                 raise Failure(f"{self.label}: openroad could not read {self.odb()}: "
@@ -379,13 +399,20 @@ class Level:
             raise Failure(f"{self.label}: the shape dump of {self.odb()} is empty")
         self.dbu = int(lines[0][1])
         self.wires, self.vias = {}, {}
+        self.blocks, self.die = [], None
         for fields in lines[1:]:
             kind, net, layer = fields[:3]
             box = tuple(int(value) for value in fields[3:7])
             if kind == "wire":
                 self.wires.setdefault(net, []).append((layer, box, fields[7]))
-            else:
+            elif kind == "via":
                 self.vias.setdefault(net, []).append((layer, box, int(fields[7])))
+            elif kind == "block":
+                self.blocks.append((net.replace("\\", ""), layer, box))
+            elif kind == "die":
+                self.die = box
+            else:
+                raise Failure(f"{self.label}: the shape dump of {self.odb()} holds an unknown line {fields}")
 
     def check_currents(self, layers):
         order = [layer["name"] for layer in layers]
