@@ -126,7 +126,7 @@ with an integer error term E = R\ :sup:`2` - D and no multiplier or square
 root. Along a line D grows by A from pixel to pixel and A by a constant, so
 each pixel needs E - A and at most eight unit steps of R. The eight
 candidate steps are evaluated in parallel, which closes the loop in about
-4 ns; chained, they would not fit the cycle. At a line start the starting
+4 ns. Chained, they would not fit the cycle. At a line start the starting
 delay moves by up to 71 sixteenths of a sample. This is done by one shared
 unit per partition (``swb_line_prep``), which prepares the next line's start
 for the eight channels in turn, a coarse and a fine step each, while the
@@ -249,7 +249,7 @@ Tracking interval
 
 The scheduler alone decides whether a shot is recorded, when its window
 opens, so all partitions record or drop it together. A shot is recorded if
-no window is recording and one of the two halves is free; a half is free
+no window is recording and one of the two halves is free. A half is free
 once the combiner has taken the frame's last pixel from all four
 partitions. For no shot to be lost, the interval T must satisfy
 T >= 512 strobes (one window ends before the next opens) and the frame must
@@ -280,7 +280,7 @@ would not bring the partition near the plan either. The excess is in the
 flip-flops that the architecture itself sets (three line registers a
 channel, the delay generators' state and line copies, the geometry
 registers), each a scan flip-flop of 63.5 um2, and in the eight delay
-generators with eight parallel candidates each. No function was removed;
+generators with eight parallel candidates each. No function was removed, and
 the outline follows the area instead (Partition outline).
 
 The partition's planned size is therefore 108,000 cells, twice the 54,000
@@ -403,7 +403,7 @@ every layer by placement and routing blockages. The hand-off LEF marks the
 L with an OVERLAP shape. The partitions set the height of the long arm below
 the notch, so the die is 6,840 um wide and H + 730 um tall for a partition
 height H: 2,412.1 um with the outline of 1,682.1 um derived below. The first plan
-had partitions 960 um tall and a die of 6,840 by 1,690 um; the partition
+had partitions 960 um tall and a die of 6,840 by 1,690 um. The partition
 outgrew it at the first synthesis (design review, A1), and the notch kept its
 size.
 
@@ -538,7 +538,7 @@ wires through this cut and its four FIFOs around it, and global route left
 its height of 100 um. The flow lets global route finish with congestion,
 so that its map can be read, and a run goes on to the detailed route only
 with no edge over capacity in its record. A strip of 150 um, with the die 50 um taller and the
-taps moved with it, was the fallback; it was not needed, since every run
+taps moved with it, was the fallback. It was not needed, since every run
 with the tree routed globally with no edge over capacity (runs top-t1 and
 top-r6 to top-r10).
 
@@ -582,7 +582,7 @@ uncertainty.
 
 Inside the levels, the paths named in the review are these. The IQ read data
 is registered under each IQ SRAM's pins, leaving about 1.5 ns after the
-6.77 ns clock-to-output with OCV; the read-out's skid buffer covers the two
+6.77 ns clock-to-output with OCV, and the read-out's skid buffer covers the two
 cycles of latency. The bank read data is registered the same way. The
 first combiner's four FIFOs were drawn by the placer each toward its
 partition, so its pop and sum crossed up to 4 mm and missed setup by
