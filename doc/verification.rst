@@ -8,7 +8,7 @@ specification. A self-checking testbench (``tb/swb_tb.sv``) drives the top
 level through its ports only, configures it through the register ring and
 compares every read-out word with the model's frames. The model writes the
 expected data of each run into ``tests/cases/``; ``tests/gen_cases.py``
-regenerates all of it (``make cases``).
+regenerates all of it.
 
 RF stimulus
 -----------
@@ -85,8 +85,9 @@ A frame arriving at the read-out is matched to its expected frame by
 frame that does arrive must equal its expected frame word for word, and
 frames arrive in increasing shot order.
 
-The drop run also reads a second set of files from
-``tests/cases/drop/halves/``, which it runs after a core reset.
+The drop run and the limits run each read a second set of files, from
+``tests/cases/drop/halves/`` and ``tests/cases/limits/steep/``, which they
+run after a core reset.
 
 Runs
 ----
@@ -108,6 +109,12 @@ partitions in place of the 10L cycles of the line starts, that is 1,024 +
 ``WAIT_COUNT`` + 40 cycles with a tenth added. A combiner that holds back
 the slow partition, or loses cycles while the other three wait for credits,
 shows through this bound.
+
+Every model run ends, once the design is idle, by reading ``WAIT_COUNT`` of
+each partition twice, 40 ring cycles apart. No pixel is due in an idle
+partition, so the two values must be equal. The check is sharp only when the
+pixel after the last one of a frame needs a word that no channel has
+fetched, which the steep case of the limits run provides.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +158,12 @@ shows through this bound.
    * - ring
      - reads and writes to every node, checking that no other node
        changed; several requests outstanding with one node busy, checking
-       that each answer names its node; a frame for an absent hop
+       that each answer names its node; a frame for an absent hop. Then, for
+       each node in turn, a read followed by 24 frames for absent hops and a
+       write, so that the read's answer still waits for an empty slot when
+       the write reaches the node, long after the handshake has returned to
+       idle. The write must be answered with an error and not performed, and
+       the read's answer must leave after it with the register's value
    * - resets
      - each reset alone in mid-traffic and an access in the first cycle
        after it ends; both resets at their minimum length from a random
@@ -194,7 +206,13 @@ shows through this bound.
        ``E0`` among them; against the model, which is exact for any register
        values. A drawn channel is kept only if the first word that each pixel
        needs never falls within a line and some pixels lie in the window,
-       because the fetch unit never returns to a word it has passed
+       because the fetch unit never returns to a word it has passed. Then,
+       after a core reset, one shot of ``limits/steep`` with 8 lines, in
+       which the transmit step of partition 0 is 4,095 (16 samples a pixel)
+       and every line ends between samples 466 and 481. The pixel after the
+       last one of the frame then needs a word four words on, which no
+       channel has fetched, and ``WAIT_COUNT`` of partition 0 must still
+       hold once the partition is idle
    * - stall
      - 16 lines over partition 2 (first line at 31, pitch 29), so that the
        four channels of each of its banks cross a word boundary on the same
@@ -209,3 +227,66 @@ shows through this bound.
        the ``WAIT_COUNT`` of partition 2 exceeds that of each other
        partition by 256; prints ``FIGURE frame_cycles N`` and fails above
        the bound of the stall run
+
+Mutants
+-------
+
+The mutant check of the sign-off command runs this bench on mutants drawn
+from the RTL of the partition and of the top. A mutant that survives is
+answered with a check that fails on it. The held answer of the ring run
+catches a node that takes a request while its answer waits, and the
+``WAIT_COUNT`` hold with the steep case of the limits run catches a fetch
+head that stays live between frames. The mutants below change no port
+behaviour that the interface specification defines, for the reasons given.
+Lines are those of the RTL in which they were drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - reason
+   * - ``swb_part_ctrl.sv`` line 118, ``frame_lines`` without reset
+     - ``frame_lines`` is read only through ``last_pixel``, ``last_line``
+       and ``penultimate_line``, which act only in the states LOAD and RUN.
+       A core reset puts the controller in IDLE, which it leaves only on
+       ``begin_frame``, at the same edge that loads ``frame_lines`` from
+       ``LINES``. The register is therefore always written before it is
+       read.
+   * - ``swb_part_ctrl.sv`` line 128, ``line`` cleared in every IDLE cycle
+       and not only on ``begin_frame``
+     - The two designs differ only while the controller is in IDLE, where
+       ``line`` is not read, for the reason above. Both clear it on leaving
+       IDLE.
+   * - ``swb_part.sv`` line 344, enable of bank 1 stuck at 1
+     - The bank then also reads in every cycle without a capture write or a
+       fetch grant. Writes keep their enable, write flag and address. Fetch
+       group 1 loads its pin register only in the cycle after its own grant,
+       from the read of that grant, and nothing else takes the bank's read
+       data. Only the SRAM's pins while idle, and its power, change.
+   * - ``swb_ring_node.sv`` line 148, ``reg_strobe`` held for two cycles
+     - The core side performs each access in two consecutive ``clk``
+       cycles, and the acknowledge rises in the same cycle as before. A
+       write stores the same data twice, and no register changes on an
+       access in any other way. A core reset between the two cycles clears
+       ``reg_strobe`` together with the registers. A read returns the value
+       of the second cycle. Only ``STATUS``, ``FRAME_COUNT`` and
+       ``WAIT_COUNT`` can change in that cycle, and the specification does
+       not give the cycle in which a read samples its register, which lies
+       behind the synchronizers of the handshake.
+   * - ``swb_fetch.sv`` line 235, ``flush`` inverted in the request of one
+       channel of fetch group 0
+     - The channel then also requests in IDLE, START and PREPARE, and not in
+       LOAD. No bank is read in IDLE. Words read in PREPARE are discarded by
+       the flush in LOAD, in the line registers and in flight, so every
+       pixel takes the same samples. The channel's first request after LOAD
+       comes one cycle late. While the other channels of its bank request in
+       that cycle, the four first words still take four grants and nothing
+       moves. Otherwise the first pixel of the line issues one cycle later
+       and ``WAIT_COUNT`` grows by one. LOAD occurs at each frame start, and
+       at a line start only while the preparation of the line is still busy,
+       which a line of 32 or more pixels does not allow with 8 lanes
+       (implementation plan, Delay generation). The specification gives no
+       latency of the partition, so the mutant costs at most one cycle a
+       frame and changes no function. The frame bound cannot see a single
+       cycle.

@@ -1039,6 +1039,14 @@ module swb_tb;
         fail($sformatf("partition %0d STATUS %08h at the end", node - 1, value));
     end
 
+    // no pixel is due in an idle partition, so its WAIT_COUNT holds
+    repeat (40) @(negedge ring_clk);
+    for (int node = 1; node < 5; node++) begin
+      ring_read(node, PART_WAIT_COUNT, value, ok);
+      if (ok && value != waits[node])
+        fail($sformatf("partition %0d WAIT_COUNT went from %0d to %0d while idle", node - 1, waits[node], value));
+    end
+
     // with 8 lanes, the plan's frame time of 1,024 + 10 L + 40 cycles with a tenth added
     if (case_words[9] == 4) begin
       bound = 3200;
@@ -1316,6 +1324,40 @@ module swb_tb;
       end
     end
     slots.delete();
+    check_registers(1'b0);
+
+    // An answer waits for an empty slot. Frames for absent hops fill every slot until well after
+    // the handshake has returned to idle, and the node must still refuse a second request.
+    for (int node = 0; node < 5; node++) begin
+      int first;
+      int second;
+      @(negedge ring_clk);
+      first = ring_request(node, 1'b0, node == 0 ? TOP_TRACK_START : PART_A0, 32'h0, KIND_NORMAL);
+      for (int index = 0; index < 24; index++)
+        slots.push_back(ring_queue(7, ring_frame(1'b0, 1'b0, 1'b0, 7, PART_A0, 32'h0000_F000 | index), KIND_ABSENT,
+                                   ring_frame(1'b0, 1'b0, 1'b0, 2, PART_A0, 32'h0000_F000 | index)));
+      second = ring_request(node, 1'b1, COMMON_ADDRESS, fresh_value(node, COMMON_ADDRESS), KIND_ERROR);
+      for (int index = 24; index < 28; index++)
+        slots.push_back(ring_queue(7, ring_frame(1'b0, 1'b0, 1'b0, 7, PART_A0, 32'h0000_F000 | index), KIND_ABSENT,
+                                   ring_frame(1'b0, 1'b0, 1'b0, 2, PART_A0, 32'h0000_F000 | index)));
+      ring_finish(first, 200);
+      ring_finish(second, 200);
+      foreach (slots[index]) begin
+        ring_wait(slots[index], 200);
+        if (slot_state[slots[index]] != SLOT_ANSWERED) begin
+          fail($sformatf("frame %012h for an absent hop lost", slot_frame[slots[index]]));
+          slot_state[slots[index]] = SLOT_LOST;
+        end
+      end
+      slots.delete();
+      if (slot_state[first] == SLOT_ANSWERED && !slot_error[first]) begin
+        if (slot_answer[first] != shadow[node][slot_address[first]])
+          fail($sformatf("node %0d address %03h reads %08h behind a full ring, expected %08h", node,
+                         slot_address[first], slot_answer[first], shadow[node][slot_address[first]]));
+        if (slot_state[second] == SLOT_ANSWERED && slot_answer_ns[first] < slot_answer_ns[second])
+          fail($sformatf("answer of node %0d left before the ring had an empty slot", node));
+      end
+    end
     check_registers(1'b0);
 
     // status of an idle design
@@ -1964,6 +2006,11 @@ module swb_tb;
         run_case("drop");
         core_reset(3.0, 1'b0);
         run_case("drop/halves");
+      end
+      "limits": begin
+        run_case("limits");
+        core_reset(3.0, 1'b0);
+        run_case("limits/steep");
       end
       default: run_case(test_name);
     endcase

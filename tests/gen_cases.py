@@ -43,6 +43,7 @@ class Case:
     far: list = field(default_factory=list)
     transmit_steps: list = field(default_factory=list)
     free_delay: int = model.FREE_DELAY
+    idle_head: int = None
 
 
 def push_line(count, first, spacing, length):
@@ -125,6 +126,15 @@ CASES = [
                            angles=[0], acq_delay=30),
          track_count=4, track_start=4, track_interval=512, demod_shift=10,
          transmit_steps=[(3, 0, 700)], free_delay=640),
+
+    # Partition 0 steps 16 samples a pixel and ends each line high in the window, so the pixel
+    # after the last of the frame needs a word four words on, which no channel has asked for
+    # when the partition goes idle.
+    Case(name="limits/steep", seed=0x3243F6A8,
+         geometry=Geometry(lines=8, line_pitch=62, depth=1600, angles=[0], acq_delay=30,
+                           offsets=[1800, 0, 0, 0]),
+         track_count=1, track_start=10, track_interval=512, demod_shift=10,
+         transmit_steps=[(0, 0, 4095)], idle_head=0),
 
     # partition 1 stalls the combiner on angle 1 only, so the frame that a reset interrupts has
     # full FIFOs and the frame checked after the reset does not
@@ -266,6 +276,27 @@ def check_receive_delays(case, receive, added):
                             f"channel {channel}: R {found}, ceil(sqrt(D)) {expected}")
 
 
+def check_idle_head(case, parts, result):
+    """The pixel after the last of the frame must lie in the window, three or more words past the
+    last pixel's word on every channel. R rises by 0 to 8 from one pixel to the next."""
+    part = parts[case.idle_head]
+    lines = result.receive[case.idle_head]
+    receive = lines[-1]
+    transmit = model.transmit_delays(part, 0)[-1]
+    line_start = model.signed(part[model.TX0], 20)
+    for _ in range(len(lines) - 1):
+        line_start = model.signed(line_start + model.signed(part[model.TX_LINE], 16), 20)
+    following = model.signed(line_start + len(receive) * part[model.TX_PIXEL], 20) >> 4
+    for channel in range(model.CHANNELS):
+        radius = receive[-1][channel]
+        index = model.signed(transmit[-1] + radius, 17) >> 4
+        lowest = model.signed(following + radius, 17) >> 4
+        highest = model.signed(following + radius + 8, 17) >> 4
+        if index < 0 or highest >= model.WINDOW or lowest >> 2 < (index >> 2) + 3:
+            raise AssertionError(f"{case.name}: channel {channel} of partition {case.idle_head} "
+                                 f"ends at sample {index}, the next pixel at {lowest} to {highest}")
+
+
 def write_hex(path, words, digits):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
@@ -282,6 +313,8 @@ def generate(case):
         steepen(case, parts)
         result = model.run(top, parts, case.seed, case.free_delay)
         check_receive_delays(case, result.receive, added)
+        if case.idle_head is not None:
+            check_idle_head(case, parts, result)
     plan = result.schedule
 
     dropped, most, fewest = model.iq_buffer_drops(plan.frames, case.readout, case.hold)
