@@ -187,26 +187,65 @@ swb_part-image: build/swb_part/stamps/place.done
 	klayout -zz -r scripts/part_layout_image.py -rd odb=$(call results,swb_part)/3_place.odb \
 	  -rd out=runs/swb_part_placed.png
 
-# hand-off views of a level: GDS, LEF, Liberty at each corner, netlist,
-# SPEF and the constraints of each mode as plain SDC
+# hand-off views of a level, from its signed-off database: GDS, LEF,
+# Liberty of each mode at each corner, netlists, SPEF of each extraction
+# corner and the constraints of each mode as plain SDC
 HANDOFF = build/handoff
-handoff_files = 6_final.gds:$(1).gds 6_final.v:$(1).v 6_final.spef:$(1).spef $(1).lef:$(1).lef \
-  $(foreach corner,slow typ fast,$(1)_$(corner).lib:$(1)_$(corner).lib)
+HANDOFF_WORK = build/handoff_work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+# The flow's GDS of the top already holds the partition's and the SRAMs'
+# layout. It is handed off as sign-off passed it, after a census of the
+# macros and a comparison of their cells with their own GDS.
+SRAM_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+handoff_macros_swb_part = RM_IHPSG13_1P_512x64_c2_bm_bist=4
+handoff_macros_swb = swb_part=4 RM_IHPSG13_1P_512x64_c2_bm_bist=18
+handoff_layouts_swb_part = $(SRAM_GDS)
+handoff_layouts_swb = $(SRAM_GDS) $(call results,swb_part)/6_final.gds
+
+handoff_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_$(2).tcl \
+  LOG_DIR=$(CURDIR)/$(HANDOFF)/logs/$(1) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1) \
+  HANDOFF_ODB=$(CURDIR)/$(call results,$(1))/6_final.odb
 
 define handoff_rule
 .PHONY: $(1)-handoff
 $(1)-handoff: build/$(1)/stamps/views.done
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	$$(foreach pair,$$(call handoff_files,$(1)),cp $(call results,$(1))/$$(word 1,$$(subst :, ,$$(pair))) \
-	  $(HANDOFF)/$(1)/$$(word 2,$$(subst :, ,$$(pair))) &&) true
-	for mode in func shift; do \
-	  HANDOFF_ODB=$(CURDIR)/$(call results,$(1))/6_final.odb \
-	  HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc \
-	  HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
-	  RUN_LOG_NAME_STEM=handoff_$$$$mode CORNERS=slow || exit 1; done
+	cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py $(HANDOFF)/$(1)/$(1).gds --top $(1) \
+	  $(addprefix --macro ,$(handoff_macros_$(1))) $(addprefix --layout ,$(handoff_layouts_$(1)))
+	openroad -no_init -exit -python scripts/handoff_lef.py $(call results,$(1))/6_final.odb \
+	  $(call results,$(1))/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	$(call handoff_run,$(1),extract) RUN_LOG_NAME_STEM=extract
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  lib=$(1)_$$$${mode}_$$$$corner.lib; test $$$$mode != func || lib=$(1)_$$$$corner.lib; \
+	  $(call handoff_run,$(1),liberty) RUN_LOG_NAME_STEM=liberty_$$$${mode}_$$$$corner CORNERS=$$$$corner \
+	    HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc HANDOFF_LIB=$(CURDIR)/$(HANDOFF)/$(1)/$$$$lib \
+	    || exit 1; done; done
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_run,$(1),sdc) RUN_LOG_NAME_STEM=sdc_$$$$mode CORNERS=slow \
+	    HANDOFF_MODE_SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc \
+	    HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc || exit 1; done
+	cd $(HANDOFF)/$(1) && sha256sum $(1)* > SHA256SUMS
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+.PHONY: handoff
+handoff: swb_part-handoff swb-handoff
+
+# Each level's views are held to its routed database: the LEF's outline,
+# pins and obstructions, the netlist against each corner's SPEF, and the
+# top's Liberty arcs at every corner of both modes.
+.PHONY: check-views check-views-spoiled
+check-views: build/swb_part/stamps/views.done build/swb/stamps/views.done
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/check_views
+
+# every part of the check must fail once on a spoiled view
+check-views-spoiled: build/swb_part/stamps/views.done build/swb/stamps/views.done
+	$(PYTHON) tests/faults/spoil_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/spoiled
 
 # no control output unknown after reset, in a four-state simulation
 .PHONY: check-fourstate
@@ -241,7 +280,7 @@ signoff-swb: swb-handoff
 
 # the project's own checks, each of which fails on a missing input
 OWN_CHECKS = check-scan-swb_part check-scan-swb check-fourstate check-flat-timing \
-  check-utilization check-power-margin
+  check-utilization check-power-margin check-views
 own-checks: $(OWN_CHECKS)
 .PHONY: $(OWN_CHECKS)
 
@@ -267,5 +306,14 @@ check-utilization: build/swb_part/stamps/final.done
 # reads both levels' power and ir results from the sign-off runs
 check-power-margin:
 	$(PYTHON) scripts/power_margin.py signoff/swb_part.toml signoff/swb.toml
+
+# IR and electromigration page at 1.25 times peak power, from the recorded
+# sign-off runs of both levels
+POWER_RUNS = part-e5 top-r10
+
+.PHONY: power-report
+power-report:
+	$(PYTHON) scripts/power_report.py signoff/swb_part.toml signoff/swb.toml --runs $(POWER_RUNS) \
+	  --out doc/power.rst --picture doc/power_vdd_drop.png
 
 -include flow/swb/swb.mk
