@@ -95,7 +95,7 @@ endef
 
 stage_command = $(call orfs,$(1)) $($(2)_steps)
 
-# The global placer is not timing-driven on this kit, so setup and hold are
+# The partition's global placer is not timing-driven, so setup and hold are
 # repaired once after detailed placement, and the clock tree starts from there.
 place_finish = cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
 

@@ -131,9 +131,6 @@ output_pct = [0.0, 50.0]
 name = ["u_iqbuf.u_iq0.u_macro/A_DOUT*", "u_iqbuf.u_iq1.u_macro/A_DOUT*"]
 reason = "the kit's Liberty states the read data limit as 6.4e-14 in a picofarad library, which no cell can meet; the flow repairs against 0.064 pF in corrected copies, and sign-off holds these pins to the constraints' design limit"
 
-# The supply enters at six TopMetal2 taps, at the five outer corners of the L and at its inside
-# corner, one block per rail at each. These are the blocks' centres as the grid step prints them
-# for the 1,670 x 1,682.1 um partition, and they move with the partition's height.
 # Peak power has every SRAM accessed once a cycle. In the workload run the
 # IQ SRAM that is read out idles at about 0.1 mW, against 9.26 mW for a
 # write every cycle at 115 MHz, so each IQ SRAM is charged the difference.
@@ -141,7 +138,8 @@ reason = "the kit's Liberty states the read data limit as 6.4e-14 in a picofarad
 [power]
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 9.17
 # The six taps of each rail stand at the centres of the tap blocks that
-# flow/swb/taps.tcl draws at the L's corners.
+# flow/swb/taps.tcl draws at the L's corners, as it prints them for the
+# 1,670 x 1,682.1 um partition. They move with the partition's height.
 sources.VDD = [["TopMetal2", 14.0, 226.1], ["TopMetal2", 6826.0, 226.1], ["TopMetal2", 6826.0, 1726.1], ["TopMetal2", 1712.0, 1726.1], ["TopMetal2", 1714.0, 2326.1], ["TopMetal2", 14.0, 2326.1]]
 sources.VSS = [["TopMetal2", 14.0, 76.1], ["TopMetal2", 6826.0, 76.1], ["TopMetal2", 6826.0, 1576.1], ["TopMetal2", 1712.0, 1576.1], ["TopMetal2", 1714.0, 2176.1], ["TopMetal2", 14.0, 2176.1]]
 

@@ -52,15 +52,10 @@ foreach clock [all_clocks] {
 }
 
 # Input ports that reach their loads without a buffer get one beside the
-# pin. The scan inputs are joined to their first flops by the stitching,
-# after the flow's port buffering has run.
-# The buffer is a buf_8 because the partition's gap pins stand 211 um above
-# the nearest row, and the router carries that run on the pin's own Metal2.
-# The diodes that the antenna repair puts beside the buffer join the net on
-# Metal3, so they never count for that run. On a buf_2 the run from
-# scan_in[2] was 250.93 times the gate area against 200 through three
-# antenna rounds (run part-e2); the buf_8's gate carries about 720 um of
-# minimum-width Metal2 under the rule.
+# pin, since the stitching joins scan inputs after the flow's port buffering.
+# It is a buf_8 because the gap pins stand 211 um above the nearest row on
+# Metal2, where repair diodes joining on Metal3 never count. A buf_2 left
+# scan_in[2] at an antenna ratio of 250.93 against 200 (run part-e2).
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} {
@@ -127,7 +122,7 @@ foreach port [$block getBTerms] {
 
 # A clock net over the Liberty fanout limit of 8 (16 on the root of one of
 # the top's gated trees in run top-r3) is split into groups of at most 8
-# loads by position, each behind a buffer of the tree's kind.
+# loads by position, each behind a buf_16.
 set clock_master [[ord::get_db] findMaster sg13g2_buf_16]
 set split_count 0
 foreach net [$block getNets] {
@@ -313,7 +308,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# New cells beside the top's ports find their rows up to the margin away.
+# New cells beside the top's ports can stand up to 2 mm from a row.
 detailed_placement -max_displacement {2000 2000}
 
 # A level can ask for a diode beside each input on a long net that the

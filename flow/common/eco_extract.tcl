@@ -7,8 +7,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # The extraction rules are nominal only. The slow corner takes their
-# capacitance times 1.12 and the fast corner times 0.88, as sign-off does.
-# The extractor reorders every wire of the database, after which the
+# capacitance times 1.12, as sign-off does. adjust_rc scales from the
+# extracted values, not from the last adjustment, so the fast file holds
+# 0.88 / 1.12 = 0.786 times nominal where sign-off takes 0.88. The ECO thus
+# reads hold at the fast corner about 20 ps worse than sign-off (run
+# part-e5) and repairs more than it must. The extractor reorders every wire of the database, after which the
 # detailed router no longer takes the kept wires as routed, so the ECO
 # reads these files in a session of its own.
 set stem $::env(RESULTS_DIR)/$::env(ECO_EXTRACT_STEM)

@@ -26,8 +26,8 @@ export TYP_LIB_FILES = $(IHP_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
-# The flow's area script maps for delay and gives faster logic on this kit
-# than its default script. The buffers that it leaves are removed at the
+# The flow's area script gave faster logic than its default script on
+# this kit. The buffers that it leaves are removed at the
 # floorplan, so cell counts are taken without them.
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1

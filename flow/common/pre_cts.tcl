@@ -1,11 +1,7 @@
-# SRAM clock pins on the register tree.
-#
+# SRAM clock pins off the tree
 # The tree builder gives macros a tree of their own, whose arrival differs
-# from the registers'. Before the tree is built, each SRAM's clock pin is
-# taken off its net here. After it (post_cts.tcl), each pin gets a buffer of
-# its own beside the ungated leaf buffer nearest to the pin, driven from the
-# branch one level above that leaf, so the SRAM is clocked a buffer ahead of
-# the registers there.
+# from the registers'. The pins are hung on the register tree again after it
+# is built (post_cts.tcl).
 
 namespace eval macro_clock {
   variable pins {}

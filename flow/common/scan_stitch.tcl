@@ -1,15 +1,8 @@
-# Scan chains are stitched by placement after global placement. The flops,
-# swapped for scan flops at the floorplan, are split by clock into four
-# chains on clk (scan bits 3:0) and one on ring_clk (bit 4), each ordered
-# along a serpentine over the placement. No chain ends on a synchronizer's
-# first stage.
-#
-# With SCAN_PORT_LOCKUP = 1 (the top), every scan output, the partitions'
-# pass-through chains included, leaves through a lockup latch
-# (sg13g2_dllrq_1, open while the clock is low) beside its port and clocked
-# by the top's tree, because that is where a chain leaves one clock tree for
-# another. The chains are written to RESULTS_DIR/scan_chains.txt (or
-# SCAN_CHAINS_FILE), one line a flop: port bit, position, instance.
+# scan chains by placement
+# No chain may end on a synchronizer's first stage. With SCAN_PORT_LOCKUP = 1
+# (the top) every scan output, the partitions' chains included, leaves
+# through a lockup latch clocked by the top's tree, since that is where a
+# chain changes clock tree.
 
 namespace eval scan_stitch {
   variable block

@@ -1,3 +1,3 @@
-# no tap or endcap cells in this kit, so rows only stop at the bank halos
+# no tap or endcap cells in this kit, so rows only stop at the macro halos
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10

@@ -1,11 +1,6 @@
 # clk spine balance, once the trees are built
-#
-# The partitions' registers are clocked at their pin's arrival plus the
-# insertion delay of their view (the mean of its minimum and maximum clock
-# tree path at the slow corner). Buffers are added ahead of the early side,
-# at the roots until the top's registers outside the strip meet the mean of
-# the partitions, and at each leaf until the strip above a partition meets
-# that partition, each within half a buffer.
+# A partition's registers count as clocked at its pin's arrival plus the mean
+# of the view's minimum and maximum clock tree path at the slow corner.
 
 set slow_view ""
 foreach file $::env(SLOW_LIB_FILES) {

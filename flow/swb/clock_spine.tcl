@@ -1,14 +1,7 @@
 # clk spine along the strip
-#
-# A trunk of buf_16 runs from the clock port along the strip to the die's
-# centre. There a balanced binary tree of buf_16 starts, whose four leaves
-# lie at the partitions' centres. Each leaf clocks its partition and a tap
-# for the strip registers above it, and beside the tree's root starts the
-# root of the top's other sinks. The tree builder builds the trees below the
-# taps and the register root. clock_balance.tcl then lengthens the buffer
-# chains ahead of the roots, the pins and the taps, so that the top's
-# registers are clocked with the partitions' registers, whose own tree the
-# partition's timing view gives as insertion delay.
+# A buf_16 trunk from the port to the die's centre, then a binary tree to the
+# four partitions, each leaf also clocking a tap for the strip above it. The
+# tree builder builds below the taps and the register root.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

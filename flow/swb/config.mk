@@ -59,24 +59,20 @@ export PLACE_DENSITY = 0.5
 export GPL_TIMING_DRIVEN = 1
 export SCAN_PORT_LOCKUP = 1
 
-# The routed top read up to 58% more capacitance than placement estimated on
-# the long scan, ring and sample-bus nets (475.6 fF at u_part3/scan_out[1]
-# against 300 fF, run top-r5), and 0.81 ns of slew on IQ SRAM data inputs.
-# With a margin of 35% the placement repair still spaced its buf_2 repeaters
-# 1.0 to 1.3 mm apart, and 26 of them drove up to 391 fF once routed (run
-# top-r7), where the ECO cannot split a wire whose parasitics it has read
-# (EST-0104). The placement repair therefore buffers with 60%.
+# Placement underestimated the long scan, ring and sample-bus nets by up to
+# 58% (475.6 fF at u_part3/scan_out[1], run top-r5). At a 35% margin, 26 buf_2
+# repeaters still drove up to 391 fF once routed (run top-r7), and the ECO
+# cannot split a wire whose parasitics it has read (EST-0104).
 export CAP_MARGIN = 60
 export SLEW_MARGIN = 30
 
-# The partitions' ring pins sit halfway up their side edges, so the buffers that repair puts on
-# the ring return land over partition 3, up to 600 um from the nearest row in the strip. The
-# legalizer is allowed to move them that far.
+# Repair buffers on the ring return can land over a partition, up to 600 um from a row
+# (run top-r2), so the legalizer may move them that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
 
 # clock tree
 # The top builds its clk spine along the strip and balances it against the
-# partitions' views (see the plan, Clock trees). Its hooks wrap the shared
+# partitions' views. Its hooks wrap the shared
 # ones, which are named again here so that their content counts in the
 # stage's inputs.
 export PRE_CTS_TCL = $(FLOW_LEVEL)/pre_cts.tcl
@@ -103,15 +99,11 @@ export GLOBAL_ROUTE_LAYERS_TCL = $(FLOW_LEVEL)/global_route_layers.tcl
 # 2.1 ns, on pixel_data[17]), so they are cut back as in the partition's flow.
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 
-# ECO on the routed top (see flow/common/eco.tcl). Runs of more than four new
-# buffers that its setup repair strings together are taken out again, and
-# nets of 200 um and more get a diode at each input before its antenna
-# rounds. Its capacitance repair takes a margin of 25%: at 10% it only
-# resized, and 12 long nets of a trial on the combiner tree still read up to
-# 370 fF once routed. With 40% it buffered 667 nets of run top-r5, whose
-# route then stayed at 700 to 900 violations in the congested corner.
-# Buffers of buf_2 or less that drive a macro input over 300 um or more
-# become buf_4, since IQ SRAM data inputs kept 0.68 ns of slew (run top-r9).
+# ECO on the routed top
+# A 25% capacitance margin: at 10% the repair only resized, and at 40% it
+# buffered 667 nets of run top-r5 into 700 to 900 route violations. Macro
+# input drivers become buf_4, since IQ SRAM data inputs kept 0.68 ns of slew
+# (run top-r9).
 export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200
 export ECO_CAP_MARGIN = 25

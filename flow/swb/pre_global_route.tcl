@@ -15,8 +15,8 @@ if {[info commands ::global_route_default] eq ""} {
   }
 }
 
-# An output port that its scan chain's lockup latch drives directly gets a
-# buffer of its own beside the pin before routing. Made by the ECO on the
+# An output port that no buffer of its own drives, or whose net also feeds
+# logic, gets a buffer beside the pin before routing. Made by the ECO on the
 # routed top instead, these buffers were database edits that left the
 # resizer's parasitics inconsistent (EST-0104, run top-r8).
 set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -125,10 +125,9 @@ foreach part [$block getInsts] {
 }
 puts "antenna guard: $::antenna_guard_count diodes"
 
-# The diodes and the repair's buffers on the ring nets, halfway up the
-# partitions' side edges, find their nearest rows in the strip, up to the
-# partitions' height away (at 1,000 um, 15 repeaters on the ring nets were
-# left unplaced in run top-r2). The flow legalizes after each repair at
+# The diodes and the repair's buffers on the ring nets can land over a
+# partition, far from any row (at 1,000 um, 15 repeaters on the ring nets
+# were left unplaced in run top-r2). The flow legalizes after each repair at
 # global route without arguments, so its legalizer gets that reach here.
 if {[info commands ::detailed_placement_default] eq ""} {
   rename ::detailed_placement ::detailed_placement_default
