@@ -2,9 +2,8 @@ Interface
 =========
 
 Moleson-SWB is seen from outside through the ports of the top level ``swb``
-and through the registers that the register ring reaches. This page gives
-both, with the exact values that a testbench or a driver needs. The
-partition ``swb_part`` is a hardened block inside ``swb``, and its ports are
+and through the registers that the register ring reaches, with the exact
+values that a testbench or a driver needs. The partition ``swb_part`` is a hardened block inside ``swb``, and its ports are
 listed as well because the top is built from four copies of it.
 
 Conventions
@@ -202,7 +201,7 @@ Transmit
 
 A push or tracking shot is "on" strobe S when the scheduler decides it at
 that strobe (see Scheduler). ``tx_trig`` is high for exactly one cycle, in
-the second cycle after strobe S (at most 3 cycles after it, as required).
+the second cycle after strobe S.
 ``tx_sel`` changes in the same cycle as ``tx_trig`` and holds until the next
 ``tx_trig``. ``tx_push`` rises with the ``tx_trig`` of a push and falls in
 the second cycle after strobe S + PUSH_LENGTH. It is 0 for tracking shots.
@@ -687,8 +686,7 @@ ceiling of the square root while:
   of at most half a sample in depth gives;
 * RL moves by at most 71 (4.4 samples) from one line to the next;
 * the transmit delay grows by at most 8 (half a sample) from one pixel to the
-  next.
-
+  next;
 * T stays within its 20 bits along every line.
 
 Under these, a channel's delay grows by at most one sample from one pixel to
