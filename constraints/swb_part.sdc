@@ -28,6 +28,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The banks' Liberty gives the A_DOUT limit in farads in a picofarad library, so sign-off holds
+# those pins to this design limit instead. It is the smallest limit of the kit's cells and tightens
+# none of them.
+set_max_capacitance 0.3 [current_design]
+
 # test mode
 # scan_en and test_mode are both held at 0 in func and at 1 in shift
 if {$swb_mode eq "func"} {
