@@ -6,7 +6,7 @@ uncertainty, and hold over both corners. Overflow is that of global
 routing. Area is the standard cell area without fill. The record of each
 run is in the file of the same name, except for runs recorded with the run
 they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
-part-e5, and top-r9 and top-r10 in top-r8. Rows with a routed database give the
+part-e5, top-r9 and top-r10 in top-r8, and part-f1 in top-f1. Rows with a routed database give the
 sign-off command's figures (extracted parasitics, every corner). The top
 reads the partition's views, written from its routed database by ``make
 swb_part-views`` into the partition's results folder.
@@ -374,3 +374,23 @@ swb_part-views`` into the partition's results folder.
      - 0
      - 574,116
      - 6ebc2ff
+   * - part-f1
+     - swb_part, make signoff from a clean checkout
+     - whole sign-off, SIGNOFF PASS
+     - +0.025
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 1,082,486
+     - f1246aa
+   * - top-f1
+     - swb, make signoff from a clean checkout
+     - whole sign-off, SIGNOFF PASS
+     - 0.000
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 574,116
+     - f1246aa
