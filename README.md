@@ -153,7 +153,7 @@ Known weaknesses:
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME on commit d8b6aa5 (17 minutes).
+empty HOME on commit cb42812 (15 minutes), after which only this line changed.
 
 ## Use
 
