@@ -85,7 +85,7 @@ $(call stamps,$(1))/$(2).hash: FORCE $(if $($(2)_after),$(call stamps,$(1))/$($(
 	  --result $(call results,$(1))/$(call $(2)_result,$(1))
 
 $(call stamps,$(1))/$(2).done: $(call stamps,$(1))/$(2).hash $(if $($(2)_after),$(call stamps,$(1))/$($(2)_after).done)
-	$$(call $(if $(filter views early_views,$(2)),views_command,$(if $(filter eco,$(2)),eco_command,stage_command)),$(1),$(2))
+	$$(call $(call command_of,$(2)),$(1),$(2))
 	$$(call $(2)_finish,$(1))
 	touch $$@
 
@@ -93,7 +93,10 @@ $(call stamps,$(1))/$(2).done: $(call stamps,$(1))/$(2).hash $(if $($(2)_after),
 $(1)-$(2): $(call stamps,$(1))/$(2).done
 endef
 
+# A stage runs its flow targets, unless it has a command of its own.
 stage_command = $(call orfs,$(1)) $($(2)_steps)
+own_commands = eco_command views_command early_views_command
+command_of = $(firstword $(filter $(1)_command,$(own_commands)) stage_command)
 
 # The partition's global placer is not timing-driven, so setup and hold are
 # repaired once after detailed placement, and the clock tree starts from there.
@@ -133,6 +136,7 @@ views_command = mkdir -p $(call views_dir,$(1),$(2)) && for corner in fast typ s
   VIEWS_OUTLINE=$(if $(filter swb,$(1)),$(CURDIR)/flow/swb/outline.tcl) \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
   RUN_LOG_NAME_STEM=$(2)_$$corner CORNERS=$$corner || exit 1; done
+early_views_command = $(views_command)
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES) gpl,$(eval $(call stage_rules,$(level),$(stage)))))
 

@@ -7,6 +7,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] eco_names.tcl]
+source $::env(NETLIST_EDIT_TCL)
 set block [ord::get_db_block]
 
 # Parasitics of the routed database, extracted by eco_extract.tcl, are read
@@ -36,6 +37,29 @@ foreach inst [$block getInsts] {
       set net_before($name/[[$term getMTerm] getName]) [$net getName]
     }
   }
+}
+
+# The nets, by name, on each cell that is new or resized since the edits
+# began (or moved, with moved set), and the nets whose pins changed.
+proc changed_nets {block moved} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed [expr {![info exists ::master_before($name)]
+      || $::master_before($name) ne [[$inst getMaster] getName]
+      || ($moved && $::location_before($name) ne [$inst getLocation])}]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set key $name/[[$term getMTerm] getName]
+      if {$changed || ![info exists ::net_before($key)] || $::net_before($key) ne [$net getName]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
 }
 
 # the level's own global route settings, where it has them
@@ -83,41 +107,8 @@ foreach port [$block getBTerms] {
 # An output port whose net also feeds logic, or comes straight from a flop,
 # gets a buffer of its own beside the pin. The stitching joins a chain's
 # last flop to its scan output, and that flop can have functional loads.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set alone 1
-  set from_buffer 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set from_buffer [string match sg13g2_*buf_* [[[$term getInst] getMaster] getName]]
-    } else {
-      set alone 0
-    }
-  }
-  if {$alone && $from_buffer} {
-    continue
-  }
-  # The port keeps its net, whose name the netlist gives the port, and the
-  # driver and the logic move to a net behind the buffer. Moved the other
-  # way, the old net kept the port's name and the netlist drove the port
-  # twice.
-  set name [regsub -all {[\[\]]} [$port getName] _]
-  set box [$port getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master eco_port_$name]
-  set inner [odb::dbNet_create $block eco_port_net_$name]
-  foreach term [$net getITerms] {
-    $term disconnect
-    $term connect $inner
-  }
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm X] connect $net
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  puts "eco: port buffer on [$port getName]"
+foreach port [buffer_output_ports $block eco_port_] {
+  puts "eco: port buffer on $port"
 }
 
 # A clock net over the Liberty fanout limit of 8 (16 on the root of one of
@@ -271,12 +262,7 @@ if {[env_var_exists_and_non_empty ECO_MACRO_DRIVER_MIN_LENGTH]} {
         continue
       }
       set driver ""
-      set xs {}
-      set ys {}
       foreach other [$net getITerms] {
-        set box [$other getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
         if {[$other isOutputSignal]} {
           set driver [$other getInst]
         }
@@ -284,9 +270,7 @@ if {[env_var_exists_and_non_empty ECO_MACRO_DRIVER_MIN_LENGTH]} {
       if {$driver eq "" || [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$driver getMaster] getName]] < 0} {
         continue
       }
-      set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      if {$length >= $min_length} {
+      if {[net_span [$net getITerms]] >= $min_length} {
         $driver swapMaster $strong_master
         incr sized
       }
@@ -319,34 +303,12 @@ detailed_placement -max_displacement {2000 2000}
 if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set min_length [expr {$::env(ECO_DIODE_MIN_LENGTH) * [$block getDbUnitsPerMicron]}]
-  set changed_nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set changed [expr {![info exists master_before($name)]
-      || $master_before($name) ne [[$inst getMaster] getName]}]
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set key $name/[[$term getMTerm] getName]
-      if {$changed || ![info exists net_before($key)] || $net_before($key) ne [$net getName]} {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
+  set changed_nets [dict filter [changed_nets $block 0] script {name net} {
+    expr {[$net getSigType] eq "SIGNAL"}
+  }]
   set diode_count 0
   dict for {name net} $changed_nets {
-    set xs {}
-    set ys {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$length < $min_length} {
+    if {[net_span [concat [$net getITerms] [$net getBTerms]]] < $min_length} {
       continue
     }
     # A diode counts as a load, so a net keeps within the library's fanout
@@ -396,23 +358,9 @@ check_placement -verbose
 
 # Every net on a new, resized or moved cell, or whose pins changed, is
 # routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set changed [expr {![info exists master_before($name)]
-    || $master_before($name) ne [[$inst getMaster] getName]
-    || $location_before($name) ne [$inst getLocation]}]
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set key $name/[[$term getMTerm] getName]
-    if {$changed || ![info exists net_before($key)] || $net_before($key) ne [$net getName]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [dict filter [changed_nets $block 1] script {name net} {
+  expr {![$net isSpecial]}
+}]
 puts "eco: [llength $new_cells] new or resized cells, [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]

@@ -63,5 +63,7 @@ export HOLD_SLACK_MARGIN = 0.06
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing and finish
+# database edits that the top's pre-route hook and the ECO share
+export NETLIST_EDIT_TCL = $(FLOW_COMMON)/netlist_edit.tcl
 export SKIP_REPORT_METRICS = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -28,18 +28,10 @@ export ADDITIONAL_GDS += $(wildcard $(SWB_PART_VIEWS)/6_final.gds)
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # floorplan
-# The die is the bounding box of the L. The partitions stand in one row with 20 um margins and
-# 40 um channels, the strip is 100 um tall above them, and the notch of the front-end capture
-# block is 610 um tall above the strip. Rows start at the partitions' outer edges, the 20 um
-# margins outside them carry only the grid, and the core ends on the last row boundary 10 um
-# inside the die's north edge.
-SWB_OUTLINE := $(shell awk '$$1 == "SIZE" { \
-  width = $$2; height = $$4; \
-  die_width = 2 * 20 + 4 * width + 3 * 40; die_height = 20 + height + 100 + 610; \
-  printf "0 0 %.2f %.2f ", die_width, die_height; \
-  printf "%.2f %.2f ", 0.48 * int(20 / 0.48 + 0.999), 3.78 * int(20 / 3.78 + 0.999); \
-  printf "%.2f %.2f\n", 0.48 * int((die_width - 20) / 0.48 + 0.999), 3.78 * int((die_height - 10) / 3.78); \
-  exit }' $(SWB_PART_VIEWS)/swb_part.lef 2>/dev/null)
+# The die is the bounding box of the L around the partitions' row, the strip
+# and the notch (see die_area.py for the margins).
+SWB_DIE_AREA_PY = $(FLOW_LEVEL)/die_area.py
+SWB_OUTLINE := $(shell python3 $(SWB_DIE_AREA_PY) $(SWB_PART_VIEWS)/swb_part.lef 2>/dev/null)
 ifneq ($(words $(SWB_OUTLINE)),8)
 $(error no partition abstract at $(SWB_PART_VIEWS)/swb_part.lef)
 endif

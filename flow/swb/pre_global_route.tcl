@@ -19,41 +19,8 @@ if {[info commands ::global_route_default] eq ""} {
 # logic, gets a buffer beside the pin before routing. Made by the ECO on the
 # routed top instead, these buffers were database edits that left the
 # resizer's parasitics inconsistent (EST-0104, run top-r8).
-set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set port_buffer_count 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set alone 1
-  set from_buffer 0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set from_buffer [string match sg13g2_*buf_* [[[$term getInst] getMaster] getName]]
-    } else {
-      set alone 0
-    }
-  }
-  if {$alone && $from_buffer} {
-    continue
-  }
-  # the port keeps its net and name, the driver moves behind the buffer
-  set name [regsub -all {[\[\]]} [$port getName] _]
-  set box [$port getBBox]
-  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
-  set inner [odb::dbNet_create $block port_buffer_net_$name]
-  foreach term [$net getITerms] {
-    $term disconnect
-    $term connect $inner
-  }
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm X] connect $net
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  incr port_buffer_count
-}
-puts "port buffers: $port_buffer_count"
+source $::env(NETLIST_EDIT_TCL)
+puts "port buffers: [llength [buffer_output_ports $block port_buffer_]]"
 
 # The partitions' abstracts carry no antenna values, so a top net that ends
 # on a partition input, or that a partition output drives into a top gate,
@@ -75,30 +42,14 @@ proc place_diode {block diode net x y} {
 # between a partition's pins and the strip above it only crowd the pin field.
 set min_length [expr {200 * [$block getDbUnitsPerMicron]}]
 
-proc net_length {net} {
-  set xs {}
-  set ys {}
-  foreach term [$net getITerms] {
-    set box [$term getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  foreach term [$net getBTerms] {
-    set box [$term getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
 foreach part [$block getInsts] {
   if {[[$part getMaster] getName] ne "swb_part"} {
     continue
   }
   foreach term [$part getITerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [net_length $net] < $min_length} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [net_span [concat [$net getITerms] [$net getBTerms]]] < $min_length} {
       continue
     }
 
