@@ -284,7 +284,7 @@ signoff-swb: swb-handoff
 
 # the project's own checks, each of which fails on a missing input
 OWN_CHECKS = check-scan-swb_part check-scan-swb check-fourstate check-flat-timing \
-  check-utilization check-power-margin check-views
+  check-utilization check-power-margin check-views check-antenna-strict
 own-checks: $(OWN_CHECKS)
 .PHONY: $(OWN_CHECKS)
 
@@ -306,6 +306,23 @@ check-flat-timing:
 check-utilization: build/swb_part/stamps/final.done
 	UTIL_BAND="51.5 52.5" MACRO_PLACE_HALO="40 20" openroad -no_init -exit \
 	  -db $(call results,swb_part)/6_final.odb scripts/utilization.tcl
+
+# The sign-off command reads no antenna values for the partitions' inputs,
+# and the kit's deck lets a diode that the top joins only on a higher layer
+# protect them, so the top's GDS is read again with a stricter copy of it.
+ANTENNA_WORK = build/antenna_strict
+check-antenna-strict: build/swb/stamps/gds.done
+	$(PYTHON) scripts/antenna_strict.py $(call results,swb)/6_final.gds --top swb --work $(ANTENNA_WORK)/swb
+
+# the check must fail on an inverter input with a long wire and no diode
+.PHONY: check-antenna-strict-spoiled
+check-antenna-strict-spoiled:
+	mkdir -p $(ANTENNA_WORK)/spoiled
+	$(KLAYOUT_PYTHON) tests/faults/antenna_wire.py $(ANTENNA_WORK)/spoiled/antenna_wire.gds --length 1000
+	! $(PYTHON) scripts/antenna_strict.py $(ANTENNA_WORK)/spoiled/antenna_wire.gds --top antenna_wire \
+	  --work $(ANTENNA_WORK)/spoiled > $(ANTENNA_WORK)/spoiled.log
+	cat $(ANTENNA_WORK)/spoiled.log
+	grep -q "ANTENNA STRICT FAIL: 12 markers in antenna_wire" $(ANTENNA_WORK)/spoiled.log
 
 # reads both levels' power and ir results from the sign-off runs
 check-power-margin:

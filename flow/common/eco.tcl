@@ -295,22 +295,55 @@ foreach inst [$block getInsts] {
 # New cells beside the top's ports can stand up to 2 mm from a row.
 detailed_placement -max_displacement {2000 2000}
 
-# A level can ask for a diode beside each input on a long net that the
-# repairs changed, placed once the new cells have their rows. The top's nets
-# from the notch to the partitions broke the antenna rule once hold buffers
-# split them (26 nets, run top-r4), and the flow's antenna repair left guides
-# that the router refused there.
+# A level can ask for a diode beside each input on a net that the repairs
+# changed, placed once the new cells have their rows: on a long net
+# (ECO_DIODE_MIN_LENGTH) or one driven by a hardened block
+# (ECO_DIODE_BLOCKS), and on the nets of its input ports (ECO_PORT_DIODES).
+# The top's nets from the notch to the partitions broke the antenna rule once
+# hold buffers split them (26 nets, run top-r4), and the flow's antenna
+# repair left guides that the router refused there. A partition's input
+# buffers saw the top's wire to their pins joined to its driver and diodes
+# only on Metal5 (ratios up to 413 in the stricter deck, run top-r10).
+set diode_nets {}
 if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set min_length [expr {$::env(ECO_DIODE_MIN_LENGTH) * [$block getDbUnitsPerMicron]}]
+  set diode_blocks {}
+  if {[env_var_exists_and_non_empty ECO_DIODE_BLOCKS]} {
+    set diode_blocks $::env(ECO_DIODE_BLOCKS)
+  }
   set changed_nets [dict filter [changed_nets $block 0] script {name net} {
     expr {[$net getSigType] eq "SIGNAL"}
   }]
-  set diode_count 0
   dict for {name net} $changed_nets {
-    if {[net_span [concat [$net getITerms] [$net getBTerms]]] < $min_length} {
+    set from_block 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] in $diode_blocks} {
+        set from_block 1
+      }
+    }
+    if {$from_block || [net_span [concat [$net getITerms] [$net getBTerms]]] >= $min_length} {
+      dict set diode_nets $name $net
+    }
+  }
+  puts "eco: [dict size $diode_nets] of [dict size $changed_nets] changed nets take diodes"
+}
+if {[env_var_exists_and_non_empty ECO_PORT_DIODES]} {
+  set port_count 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || $net eq "NULL"} {
       continue
     }
+    dict set diode_nets [$net getName] $net
+    incr port_count
+  }
+  puts "eco: $port_count input port nets take diodes"
+}
+
+if {[dict size $diode_nets]} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode_count 0
+  dict for {name net} $diode_nets {
     # A diode counts as a load, so a net keeps within the library's fanout
     # limit of 8 (a ring register drove 16 pins in a trial of run top-r7).
     set load_count 0
@@ -335,7 +368,7 @@ if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
       [$diode findITerm A] connect $net
     }
   }
-  puts "eco: $diode_count diodes on [dict size $changed_nets] changed nets"
+  puts "eco: $diode_count diodes"
 
   # only the diodes move now
   set held {}

@@ -98,5 +98,6 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 # (run top-r9).
 export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200
+export ECO_DIODE_BLOCKS = swb_part
 export ECO_CAP_MARGIN = 25
 export ECO_MACRO_DRIVER_MIN_LENGTH = 300

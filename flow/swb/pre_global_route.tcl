@@ -37,9 +37,10 @@ proc place_diode {block diode net x y} {
   [$inst findITerm A] connect $net
 }
 
-# A net shorter than this can't gather enough metal to break the rule for
-# the smallest input the partition has, and the diodes of the short nets
+# A top net shorter than this can't gather enough metal to break the rule
+# for the smallest input the partition has, and the diodes of the short nets
 # between a partition's pins and the strip above it only crowd the pin field.
+# The partition protects its own inputs as well.
 set min_length [expr {200 * [$block getDbUnitsPerMicron]}]
 
 foreach part [$block getInsts] {
@@ -48,19 +49,23 @@ foreach part [$block getInsts] {
   }
   foreach term [$part getITerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
-        || [net_span [concat [$net getITerms] [$net getBTerms]]] < $min_length} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
 
-    # partition inputs, beside the pin
+    # partition inputs on long nets, beside the pin
     if {[$term isInputSignal]} {
-      set box [$term getBBox]
-      place_diode $block $diode $net [$box xMin] [$box yMax]
+      if {[net_span [concat [$net getITerms] [$net getBTerms]]] >= $min_length} {
+        set box [$term getBBox]
+        place_diode $block $diode $net [$box xMin] [$box yMax]
+      }
       continue
     }
 
-    # top gates driven by a partition output
+    # Top gates driven by a partition output get one on every net, since the
+    # partition's wire up to its pin counts too. A hold cell beside partition
+    # 2's ps_data[13] pin read an antenna ratio of 489 in the stricter deck
+    # (run top-r10), joined to its driver only on Metal5.
     foreach load [$net getITerms] {
       if {$load eq $term || ![$load isInputSignal]} {
         continue
