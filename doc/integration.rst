@@ -37,9 +37,10 @@ TopMetal2, and the routed database holds a routing blockage over it on
 every layer. The LEF covers the L with an OVERLAP shape and obstructs every
 layer over the L, but not the notch, because the capture block is placed
 there and reaches the sample bus pins from inside it. The capture block may
-use any layer inside the notch. It must keep 1 um clear of the notch's west
-and south edges, where the sample bus pins stand on the macro's
-boundary.
+use any layer inside the notch. Its cells must keep 1 um clear of the
+notch's west and south edges, where the sample bus pins stand on the
+macro's boundary. The LEF holds no blockage for that band, so the chip's
+floorplan must add one.
 
 Pins
 ----
@@ -112,8 +113,8 @@ mean arrival at the registers that face the ports (sign-off of run
 top-r10). The Liberty views carry them in their port arcs.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
-active low. Each may be asserted at any time, without a clock, and is
-released through a two-stage synchronizer in its own domain inside the
+active low. Each is asserted asynchronously, so it takes effect without a
+clock edge, and is released through a two-stage synchronizer in its own domain inside the
 macro, so the release needs no timing to the clock. A reset must stay low
 for at least four ``ring_clk`` periods and four ``clk`` periods, whichever
 is longer: 200 ns in functional mode and 160 ns in scan shift. The length
@@ -209,7 +210,12 @@ the group run on ``clk`` and chain 4 on ``ring_clk``.
 Each of the 25 scan outputs leaves through a lockup latch beside its port,
 open while its clock is low, which holds the last bit for half a period.
 The chain order, one line a flop, is written beside each level's database
-(``scan_chains.txt``).
+(``scan_chains.txt`` in the flow's results folder) and is not among the
+hand-off views.
+
+Only scan shift is constrained and signed off. A capture cycle (``test_mode``
+at 1 and ``scan_en`` at 0) was not timed, so capture timing for a test
+program must be checked on the chip.
 
 Power
 -----
@@ -219,8 +225,11 @@ VDDARRAY joined to VDD inside the macro. The supply enters only at six
 TopMetal2 taps a rail. A tap is a block of TopMetal2, 28 um wide and 144 um
 tall, that joins three straps of its rail. Sign-off feeds each tap over a
 28 by 28 um square at the block's centre, so the chip's connection must
-cover at least that square. The macro uses TopMetal2 for power only, and
-no chip signal may cross the L on it.
+cover at least that square. The LEF also lists the rails' TopMetal2 straps
+as ports of VDD and VSS, since the abstract is written from the routed
+grid, but the drop figures below hold only for a supply that enters at the
+taps. The macro uses TopMetal2 for power only, and the LEF obstructs every
+layer over the L, TopMetal2 included, so no chip wire may cross it.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +303,8 @@ integrator needs. The partition's serve a top rebuilt around it.
    * - ``swb_slow.lib``, ``swb_shift_slow.lib``
      - setup at the slow corner (1.08 V, 125 C), functional and scan shift
    * - ``swb_fast.lib``, ``swb_shift_fast.lib``
-     - hold at the fast corner (1.32 V, -40 C), functional and scan shift
+     - hold at the fast corner (1.32 V, -40 C, with the SRAMs' view at
+       -55 C), functional and scan shift
    * - ``swb_typ.lib``, ``swb_shift_typ.lib``
      - typical corner (1.2 V, 25 C)
    * - ``swb.v``, ``swb.pg.v``
@@ -316,6 +326,17 @@ the worst difference in run top-r10 was 0.24 ps, on a clock-to-output arc.
 The scan shift views differ from the functional ones only in the setup
 arcs of ``rst_n`` to ``ring_clk``.
 
+Checks left to the chip
+-----------------------
+
+The macro's sign-off ran the kit's DRC and LVS decks with these gaps. The
+top's DRC left out the kit's extra rules, which ran over two hours a deck
+on the top's GDS, and no density rule was checked at either level, so the
+macro holds no metal fill. The top's LVS compared the partitions and SRAMs
+as black boxes, each of which passed on its own (the partition with the
+SRAMs as black boxes). The chip's DRC must therefore run the extra rules
+and the density rules over the macro, with the chip's fill.
+
 Integrator's part
 -----------------
 
@@ -325,9 +346,10 @@ The chip must:
   and south edges;
 - drive ``smp_valid`` and ``smp_data`` within the 3.1 ns budget from the
   capture block's registers, which sit beside the pins;
-- cover the twelve taps with its TopMetal2 grid and keep TopMetal2 signals
-  off the L;
+- cover the twelve taps with its TopMetal2 grid and keep every wire off
+  the L;
 - hold ``test_mode`` and ``scan_en`` at 0 in functional mode;
 - give each reset its minimum length with the clocks running;
 - bring the 25 scan chains, ``scan_en`` and ``test_mode`` to its tester
-  interface.
+  interface;
+- run the kit's extra rules and density rules over the macro with its fill.

@@ -3,8 +3,9 @@ Interface
 
 Moleson-SWB is seen from outside through the ports of the top level ``swb``
 and through the registers that the register ring reaches, with the exact
-values that a testbench or a driver needs. The partition ``swb_part`` is a hardened block inside ``swb``, and its ports are
-listed as well because the top is built from four copies of it.
+values that a testbench or a driver needs. The partition ``swb_part`` is a
+hardened block inside ``swb``, and its ports are listed as well because the
+top is built from four copies of it.
 
 Conventions
 -----------

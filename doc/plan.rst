@@ -270,11 +270,11 @@ shots or frames have been dropped.
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``LANES`` (in ``swb_pkg``) is 8. Values between 4 and 8 give the
-throughput of 4, so only 4 and 8 are built. The frame bound of 1,600 cycles
-needs 8 lanes, since 4 lanes take two cycles a pixel and at least 2,048
-cycles a frame. At 8 lanes the partition holds 57,804 cells at the
-floorplan and 5,639 flip-flops (run part-r5), against the planned 17,000 cells and the
+``LANES`` (in ``swb_pkg``) is 8. Values between 4 and 8 give the throughput
+of 4, so only 4 and 8 are built. The frame bound of 1,600 cycles needs 8
+lanes, since 4 lanes take two cycles a pixel and at least 2,048 cycles a
+frame. At 8 lanes the partition holds 57,804 cells at the floorplan and
+5,639 flip-flops (run part-r5), against the planned 17,000 cells and the
 ceiling of 34,000. The lanes are about a quarter of the logic, so 4 lanes
 would not bring the partition near the plan either. The excess is in the
 flip-flops that the architecture itself sets (three line registers a
@@ -287,7 +287,7 @@ The partition's planned size is therefore 108,000 cells, twice the 54,000
 that it synthesizes to with 8 lanes (53,556 logic cells as the sign-off
 command counts them, 61,002 cells with buffers and ties, in run part-e5),
 in the same proportion as the first ceiling of 34,000 to the
-first estimate of 17,000, which stays here as the requirements give it. The
+first estimate of 17,000, which is kept here unchanged. The
 difference is the flip-flops and candidates above (design review, A1).
 
 Clocks, resets and modes
@@ -313,9 +313,11 @@ The two clocks are asynchronous in every mode. The only crossings are the
 ring handshakes (request, acknowledge and the core-reset status through
 two-stage synchronizers, with the address, data, write flag and read data
 held stable while they are sampled) and the reset synchronizers. In the
-constraints each crossing keeps a bound by ``set_max_delay
+constraints the ring crossings keep a bound by ``set_max_delay
 -ignore_clock_latency`` of one functional ``clk`` period (8.695 ns) in every
-mode, with the hold check removed, so no clock group hides a path.
+mode, and the reset inputs one ``clk`` period of the mode (8.695 ns, or
+40 ns in scan shift). Their hold checks are removed, and no clock group
+hides a path.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain at both
 levels. Each is asserted asynchronously and released through a two-stage
@@ -375,12 +377,14 @@ registers above that partition. Each stage of the combiner hangs whole on
 one tree, so that no short path inside a stage runs between two taps'
 trees: on the tap nearest its mean position if most of its registers lie
 in the strip, and on the register root otherwise. In run top-r10 stage B
-hangs on the tap of partition 2, and stages A and C, which the placer drew
-into the short arm, on the register root. The top's other sinks (scheduler,
-stage C and the combiner's output registers, demodulator, IQ buffer,
-read-out and the lockup latches) hang on one root beside the tree's root,
-and the tree builder builds the trees below that root, below the four taps and below every clock gate. The IQ SRAMs are
-placed on the tree as the banks are in the partition. ``ring_clk`` is left
+hangs on the tap of partition 2. Stages A and C hang on the register root,
+because the placer drew most of their registers into the short arm, away
+from the places that the floorplan gives them. The top's other sinks
+(scheduler, stage C and the combiner's output registers, demodulator, IQ
+buffer, read-out and the lockup latches) hang on one root beside the tree's
+root, and the tree builder builds the trees below that root, below the four
+taps and below every clock gate. The IQ SRAMs are placed on the tree as the
+banks are in the partition. ``ring_clk`` is left
 to the tree builder at both levels, since it has a 50 ns period and carries
 only the ring.
 
@@ -410,20 +414,20 @@ size.
 The long arm holds the four partitions unmirrored at y 20 and x 20, 1,730,
 3,440 and 5,150, with 40 um channels between them. A 100 um strip above them
 carries the combiner's pair stages and their hops west, the ring return and
-the scan chains, and the unpipelined acquisition broadcast east. The short arm (x 0 to 1,730, from
-the strip to the top of the die) holds the two IQ SRAMs along its north edge
-with their pins facing south and the top's logic below them. The scheduler
-and read-out lie at the west edge, the combiner and demodulator toward the
-inside corner. Stage A of the combiner lies above partitions 0 and 1, stage
-B above partitions 2 and 3, and stage C with the output registers beside the
-demodulator (see Combiner). The
-transmit, read-out, ring, clock, reset and test ports leave on the short
-arm's west edge. The sample bus enters from the notch edges in the capture
-block's channel order: channels 0 to 7 on the notch's west edge near its
-foot, channels 8 to 31 on its south edge above their partitions.
-``smp_valid`` enters on the notch's south edge at x 3,420 um, halfway
-between the gaps of partitions 0 and 3, so that its longest run to a
-partition is half the row (run top-p2).
+the scan chains, and the unpipelined acquisition broadcast east. The short
+arm (x 0 to 1,730, from the strip to the top of the die) holds the two IQ
+SRAMs along its north edge with their pins facing south and the top's logic
+below them. The scheduler and read-out lie at the west edge, the combiner
+and demodulator toward the inside corner. Stage A of the combiner lies above
+partitions 0 and 1, stage B above partitions 2 and 3, and stage C with the
+output registers beside the demodulator (see Combiner). The transmit,
+read-out, ring, clock, reset and test ports leave on the short arm's west
+edge. The sample bus enters from the notch edges in the capture block's
+channel order: channels 0 to 7 on the notch's west edge near its foot,
+channels 8 to 31 on its south edge above their partitions. ``smp_valid``
+enters on the notch's south edge at x 3,420 um, halfway between the gaps of
+partitions 0 and 3, so that its longest run to a partition is half the row
+(run top-p2).
 
 A partition is 1,670 um wide, set by two banks of 784.48 um and the 80 um
 feedthrough gap between them. Banks 0 and 1 (half A) lie along its north
@@ -491,15 +495,14 @@ Pins and tracks
    * - short arm, west edge
      - about 245
      - transmit 6, read-out 85, ring 96, clocks and resets 4, test 52 over
-       the short arm's 710 um
+       the 610 um of the short arm's west edge above the strip
 
 Inside corner
 ~~~~~~~~~~~~~
 
 Every net between the long arm east of partition 0 and the short arm turns
 at the inside corner, x 1,730 um, where the strip meets the foot of the
-notch. The nets that cross the strip there are counted below, for the
-combiner tree of the plan.
+notch. The nets that cross the strip there are counted below.
 
 .. list-table::
    :header-rows: 1
@@ -524,20 +527,20 @@ combiner tree of the plan.
    * - total
      - 147
 
-The strip's horizontal layers are Metal3 and Metal5, each with 238 tracks
-in 100 um at the 0.42 um pitch. The top's grid uses Metal1 rails and
-TopMetal1 and TopMetal2 straps, so both stay free for signals, and global
-route keeps half of Metal3 and 90% of Metal5 for itself: 333 tracks across
-the strip. The 147 nets take 44% of them. The 112 sample bits of channels 0
-to 7 join at the corner, since their pins stand on the notch's west edge
-from 6.5 um above its foot, and run west to partition 0's gap over the
-strip and the foot of the short arm, which brings the corner to 259 of 333
-tracks in the strip alone. The first combiner put 84 partial-sum and credit
-wires through this cut and its four FIFOs around it, and global route left
-155 edges over capacity there (run top-r5). With the tree the strip keeps
-its height of 100 um. The flow lets global route finish with congestion,
-so that its map can be read, and a run goes on to the detailed route only
-with no edge over capacity in its record. A strip of 150 um, with the die 50 um taller and the
+The strip's horizontal layers are Metal3 and Metal5, each with 238 tracks in
+100 um at the 0.42 um pitch. The top's grid uses Metal1 rails and TopMetal1
+and TopMetal2 straps, so both stay free for signals, and global route keeps
+half of Metal3 and 90% of Metal5 for itself: 333 tracks across the strip.
+The 147 nets take 44% of them. The 112 sample bits of channels 0 to 7 join
+at the corner, since their pins stand on the notch's west edge from 6.5 um
+above its foot, and run west to partition 0's gap over the strip and the
+foot of the short arm, which brings the corner to 259 of 333 tracks in the
+strip alone. The first combiner put 84 partial-sum and credit wires through
+this cut and its four FIFOs around it, and global route left 155 edges over
+capacity there (run top-r5). With the tree the strip keeps its height of 100
+um. The flow lets global route finish with congestion, so that its map can
+be read, and a run goes on to the detailed route only with no edge over
+capacity in its record. A strip of 150 um, with the die 50 um taller and the
 taps moved with it, was the fallback. It was not needed, since every run
 with the tree routed globally with no edge over capacity (runs top-t1 and
 top-r6 to top-r10).

@@ -332,7 +332,7 @@ swb_part-views`` into the partition's results folder.
      - +0.017
      - 0
      - 0
-     - 1,082,490
+     - 1,082,486
      - 6393482
    * - top-r7
      - swb, views of part-e5, combiner tree, ECO, staggered taps
