@@ -297,13 +297,11 @@ detailed_placement -max_displacement {2000 2000}
 
 # A level can ask for a diode beside each input on a net that the repairs
 # changed, placed once the new cells have their rows: on a long net
-# (ECO_DIODE_MIN_LENGTH) or one driven by a hardened block
-# (ECO_DIODE_BLOCKS), and on the nets of its input ports (ECO_PORT_DIODES).
-# The top's nets from the notch to the partitions broke the antenna rule once
-# hold buffers split them (26 nets, run top-r4), and the flow's antenna
-# repair left guides that the router refused there. A partition's input
-# buffers saw the top's wire to their pins joined to its driver and diodes
-# only on Metal5 (ratios up to 413 in the stricter deck, run top-r10).
+# (ECO_DIODE_MIN_LENGTH) or on one that a hardened block drives
+# (ECO_DIODE_BLOCKS), whose own wire up to its pin counts too. The top's nets
+# from the notch to the partitions broke the antenna rule once hold buffers
+# split them (26 nets, run top-r4), and the flow's antenna repair left guides
+# that the router refused there.
 set diode_nets {}
 if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
   set min_length [expr {$::env(ECO_DIODE_MIN_LENGTH) * [$block getDbUnitsPerMicron]}]
@@ -326,18 +324,6 @@ if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
     }
   }
   puts "eco: [dict size $diode_nets] of [dict size $changed_nets] changed nets take diodes"
-}
-if {[env_var_exists_and_non_empty ECO_PORT_DIODES]} {
-  set port_count 0
-  foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || $net eq "NULL"} {
-      continue
-    }
-    dict set diode_nets [$net getName] $net
-    incr port_count
-  }
-  puts "eco: $port_count input port nets take diodes"
 }
 
 if {[dict size $diode_nets]} {

@@ -50,6 +50,3 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 # out again.
 export ECO_SETUP_MARGIN = 0.25
 export ECO_BUFFER_CHAIN_LIMIT = 4
-# Each input port's buffer gets a diode beside it, since the top's wire up to
-# the pin counts against the buffer's gate.
-export ECO_PORT_DIODES = 1
