@@ -92,7 +92,7 @@ run after a core reset.
 Runs
 ----
 
-The bench has at most twelve runs (``+test=NAME``), all under 40 s together
+The bench has twelve runs (``+test=NAME``), all under 40 s together
 in Verilator. Each has a watchdog that prints ``BENCH FAIL`` if it does not
 end in time.
 
@@ -232,8 +232,9 @@ Mutants
 -------
 
 The mutant check of the sign-off command runs this bench on mutants drawn
-from the RTL of the partition and of the top. A mutant that survives is
-answered with a check that fails on it. The held answer of the ring run
+from the RTL of the partition and of the top. A mutant that survived an
+earlier bench got a check that fails on it where its change is visible at
+the ports or registers. The held answer of the ring run
 catches a node that takes a request while its answer waits, and the
 ``WAIT_COUNT`` hold with the steep case of the limits run catches a fetch
 head that stays live between frames. The mutants below change no port

@@ -6,7 +6,7 @@ uncertainty, and hold over both corners. Overflow is that of global
 routing. Area is the standard cell area without fill. The record of each
 run is in the file of the same name, except for runs recorded with the run
 they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
-part-e5, top-r9 and top-r10 in top-r8, and part-f1 in top-f1. Rows with a routed database give the
+part-e5, top-r9 and top-r10 in top-r8, and part-f1 in top-f1, part-v1 in top-v1. Rows with a routed database give the
 sign-off command's figures (extracted parasitics, every corner). The top
 reads the partition's views, written from its routed database by ``make
 swb_part-views`` into the partition's results folder.
@@ -394,3 +394,23 @@ swb_part-views`` into the partition's results folder.
      - 0
      - 574,116
      - f1246aa
+   * - part-v1
+     - swb_part, release run
+     - whole sign-off, SIGNOFF FAIL (clock-gate enable slew)
+     - +0.143
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,082,587
+     - 7112cac
+   * - top-v1
+     - swb, release run, diodes on every gate a partition drives
+     - whole sign-off, SIGNOFF FAIL (setup)
+     - -0.209
+     - -0.209
+     - +0.011
+     - 0
+     - 0
+     - 580,069
+     - 7112cac

@@ -12,13 +12,20 @@ on its own clock.
 
 ![The routed top with its four partitions (run top-f1)](runs/swb_routed.png)
 
-The design is signed off. One `make signoff` from a clean checkout of
+The design is not signed off. One `make signoff` from a clean checkout of
 commit f1246aa, with an empty build folder, built both levels from RTL to
 GDS with their ECOs and gave SIGNOFF PASS at the partition (run part-f1)
-and at the top (run top-f1), and every project check passed on that build
-(run record top-f1, 3 h 37 min). Its figures equal those of the recorded
-runs part-e5 and top-r10, which the rebuild repeated exactly. Release 1.0
-is not made yet (see Open).
+and at the top (run top-f1), and every project check of that commit passed
+(run record top-f1, 3 h 37 min). A stricter reading of the kit's antenna
+deck, added as a project check since (`make check-antenna-strict`), finds
+212 markers over its bar on that layout (run record top-a1).
+
+The release run of commit 7112cac (runs part-v1 and top-v1, run record
+top-v1), which adds antenna diodes, failed: a clock-gate enable in the
+partition is 46 ps over its slew limit, one path of combiner stage B misses
+setup by 0.209 ns, and 148 antenna markers remain in the stricter reading.
+Every miss stands in `signoff/pending` with its figure. Release 1.0 is not
+made (see Open).
 
 RTL was frozen at commit 1360493. Two changes followed, each with its
 reason from a report named in its commit: the combiner's sum of its four
@@ -26,13 +33,15 @@ FIFO heads was split over two more cycles (commit a9288f8), since the top
 of run top-r4 missed setup by 0.892 ns on it, and the combiner became a
 tree of three stages (commit c4501db), since the top of run top-r5 still
 missed by 0.495 ns with its FIFOs spread over 4 mm and crowded the strip's
-inside corner. The tree was reviewed before it was written (design review,
-C1 to C6).
+inside corner. The findings on the tree before it was written are C1 to C6
+of the design review.
 
 ## Targets and results
 
 Figures come from the `make signoff` of commit f1246aa (runs part-f1 and
-top-f1, recorded in `runs/top-f1.rst`) unless a row names another run.
+top-f1, run record top-f1), the last one that passed the sign-off command
+at both levels, unless a row names another run. The release run's figures
+are in run record top-v1.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -48,7 +57,7 @@ top-f1, recorded in `runs/top-f1.rst`) unless a row names another run.
 | static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added at 1.25 times peak: 0.78% on VDD (9.4 mV), 0.65% on VSS; each level under 0.8% at peak (partition 0.08%, top 0.54%) | part-f1, top-f1 |
 | current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 rail beside the inside corner at 35.4% of the limit, worst via a partition Via1 to Via3 stack at 4.0% | part-e5, top-r10 (`doc/power.rst`) |
 | power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.4 mW in all (250.4 mA a rail at 1.2 V) | part-f1, top-f1 |
-| antennas | none over the rule | none at either level | part-f1, top-f1 |
+| antennas | none over the rule | none at either level in the sign-off command, which reads no antenna values at the partitions' pins; in the stricter reading of the top's GDS 212 markers over a ratio of 220 (top-r10, the layout that top-f1 repeated) and 148 after the diodes of commit fd767ec (top-v1) | part-f1, top-f1, top-r10, top-v1 |
 | DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-f1, top-f1 |
 | gate-level bench | the bench on the netlists | passes at both levels | part-f1, top-f1 |
 | scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-f1, top-f1 |
@@ -83,23 +92,35 @@ Closed:
   spine balanced against the partitions' views, each combiner stage on one
   tree.
 - Sign-off of both levels from one `make signoff` on a clean checkout
-  (runs part-f1 and top-f1), with every own check passing.
+  (runs part-f1 and top-f1), with every own check of that commit passing.
 - The top's grid: staggered taps on three TopMetal2 straps each and 24 um
   straps, which took the top's drop from 15.1 mV to 6.5 mV at peak.
 - Own checks: four-state simulation after reset, scan shift, flat timing,
-  utilization, IR at 1.25 times peak with current density, and the
-  hand-off views (`scripts/`), each seen to fail on a bad input.
+  utilization, IR at 1.25 times peak with current density, the hand-off
+  views and the stricter antenna reading (`scripts/`), each seen to fail on
+  a bad input.
 
-Open (`signoff/pending` is empty, since nothing failed in either level):
+Open (each listed in `signoff/pending` with its figure):
 
+- The partition's slew at one clock-gate enable of the capture unit,
+  2.553 ns against 2.507 ns at the slow corner (run part-v1). The
+  partition's ECO repaired other nets once its constraints gained the
+  0.3 pF design limit (commit 23ed264), and its 10% margin did not cover
+  this pin.
+- The top's setup, -0.209 ns on one path of combiner stage B, where an
+  `xnor2_1` drives 100 fF at 1.30 ns of slew (run top-v1). The ECO read the
+  top as met in its own extraction and made no setup repair. Flat timing
+  fails on the same path.
+- The stricter antenna reading of the top's GDS: partition 0's `ring_in`
+  input buffers (ratios up to 391.9), whose top wire runs down the west
+  margin without rows and joins its diode and driver only on Metal5, and
+  one gate beside partition 0's output pins (432.4). A diode beside each of
+  the partition's input buffers, made in its ECO, stopped that ECO's route
+  (`DRT-0352`, run record top-v1) and was taken out again.
+- The recorded figures (`runs/signoff.csv`), to be recorded again from the
+  release run once both levels pass.
 - Release 1.0: `signoff run --release` at both levels and a `make signoff`
-  from a clean clone of the release commit, whose figures then replace
-  those above. The commits after f1246aa changed the bench (two partition
-  mutants killed), the hand-off views and their check, the partition's
-  constraints (a design capacitance limit on the bank outputs, which
-  tightens no cell) and comments of the flow, so the release run rebuilds
-  every stage.
-- The top's clock spine was not shortened (see Known weaknesses).
+  from a clean clone of the release commit.
 
 Known weaknesses:
 
@@ -138,11 +159,17 @@ Known weaknesses:
   6 mm of wire, and a 700 um spine pitch saved only 0.22 ns (run top-t2).
 - The bank and IQ SRAM Liberty files state the read-data load limit as
   6.4e-14 in a picofarad library. The flow reads corrected copies (64 fF)
-  made under `build/lib`. Sign-off holds the IQ SRAM outputs to the top's
+  made under `build/lib`. Sign-off holds the SRAM outputs to each level's
   design limit of 0.3 pF. The partition's constraints of commit f1246aa
   gave no design limit, so run part-f1 held the bank outputs to none; their
-  largest load is 44.2 fF at the slow corner (run part-e5). The limit is
-  in the partition's constraints from the next commit on.
+  largest load is 44.2 fF at the slow corner (run part-e5). The limit was
+  added in commit 23ed264.
+- The stricter antenna check accepts metal ratios up to 220 against the
+  rule's 200, as the sign-off command's notes for this kit allow for that
+  reading. 288 markers of run top-v1 fall there, the largest group the bank
+  SRAMs' own data inputs at 201 to 207.
+- The top's LEF gives no antenna areas on its pins and its inputs carry no
+  diodes, so the chip's router cannot judge its own wires to them.
 - The top's hand-off LEF marks the L with an OVERLAP shape and leaves the
   notch without obstructions, because the sample bus pins on the notch's
   edges are reached from inside it. The routed database blocks the notch
@@ -153,7 +180,8 @@ Known weaknesses:
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME on commit cb42812 (15 minutes), after which only this line changed.
+empty HOME on commit fd767ec (15 minutes). The commits after it change the
+partition's ECO, documents, run records and the pending list.
 
 ## Use
 
@@ -173,8 +201,10 @@ is read from `PDK_ROOT`.
 | `make LEVEL-eco` | a level's ECO on its routed database (extraction, repairs, routing of the changed nets) |
 | `make handoff` | both levels' GDS, LEF, Liberty of both modes at three corners, netlists, SPEF of each corner and SDC of each mode under `build/handoff/` |
 | `make signoff` | both levels to GDS with their hand-off views, the sign-off command at each level, then the project's own checks |
-| `make own-checks` | scan shift, four-state, flat timing, utilization, IR and current density, hand-off views |
+| `make own-checks` | scan shift, four-state, flat timing, utilization, IR and current density, hand-off views, stricter antenna reading |
 | `make check-views-spoiled` | shows each part of the views check failing on a spoiled view |
+| `make check-antenna-strict` | the top's GDS in the stricter reading of the kit's antenna deck (about 30 minutes) |
+| `make check-antenna-strict-spoiled` | shows that check failing on an inverter with a 1 mm Metal2 wire |
 | `make power-report` | regenerates `doc/power.rst` from the sign-off runs named in the Makefile |
 | `make swb-final-timing` | the finished top's worst paths, acquisition broadcast, IQ read path, sample bus and partial sums, on the sign-off run's extraction |
 | `python3 tests/gen_cases.py` | regenerates the model's cases |
