@@ -180,8 +180,8 @@ Known weaknesses:
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME on commit fd767ec (15 minutes). The commits after it change the
-partition's ECO, documents, run records and the pending list.
+empty HOME on commit 475e5a0 (21 minutes, beside a running check), after
+which only this line changed.
 
 ## Use
 
