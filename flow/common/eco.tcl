@@ -176,11 +176,31 @@ set setup_margin 0.1
 if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
-# Setup is repaired only where the extracted layout misses it. The top's
-# scan lockup latches read as violating endpoints at zero slack, and the
-# repair on their paths stopped with GRT-0703 at a partition's pin where
-# nothing missed setup (run top-r9).
-if {[worst_slack -max] < 0.0} {
+# A level can keep the setup repair off the nets on its hardened blocks'
+# pins. At the top, the repair on the paths into the scan lockup latches,
+# which read as endpoints at zero slack, stopped with GRT-0703 at a
+# partition's pin (run top-r9). Hold repair may still buffer those nets.
+set kept_nets {}
+if {[env_var_exists_and_non_empty ECO_KEEP_BLOCK_NETS]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(ECO_KEEP_BLOCK_NETS)} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+      }
+    }
+  }
+  puts "eco: [llength $kept_nets] nets on block pins kept out of the setup repair"
+}
+
+# Setup is repaired wherever the extracted layout reads less than the
+# margin, since a path that reads as met here can still miss once the
+# changed nets are routed again.
+if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 }
 
@@ -240,6 +260,10 @@ if {[env_var_exists_and_non_empty ECO_BUFFER_CHAIN_LIMIT]} {
     remove_buffers {*}[lmap name $chained {sta::find_instance $name}]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffering
   }
+}
+
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint

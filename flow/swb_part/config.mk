@@ -41,6 +41,9 @@ export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/pre_global_route.tcl
+
 # ECO on the routed partition (see flow/common/eco.tcl). Its setup repair
 # reached +0.101 ns on placement estimates of the changed nets, and the
 # extracted layout then read -0.059 ns on the fetch loop (run part-e3,
@@ -50,3 +53,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 # out again.
 export ECO_SETUP_MARGIN = 0.25
 export ECO_BUFFER_CHAIN_LIMIT = 4
+# The ECO's route lengthened the net from u_capture's nor3_1 to a clock-gate
+# enable 640 um away from 112 to 130 fF, which took its slew from 2.22 ns to
+# 2.55 ns against 2.507 ns (run part-v1), so slew is repaired with a 20%
+# margin.
+export ECO_SLEW_MARGIN = 20
