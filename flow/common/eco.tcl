@@ -204,6 +204,35 @@ if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 }
 
+# A level can ask for a buffer beside each cell whose output slew is over
+# ECO_DRIVER_SLEW (ns) on a path that reads less than the setup margin. The
+# repair left the last xnor2_1 of the combiner's stage B sum driving 270 um
+# at 1.0 ns, sized the cells ahead of it instead, and the extracted layout
+# then took 0.24 ns more on that net alone once its neighbours were routed
+# again (run top-v1).
+if {[env_var_exists_and_non_empty ECO_DRIVER_SLEW]} {
+  set drive_count 0
+  foreach pin [get_pins -hierarchical */*] {
+    if {[get_property $pin direction] ne "output"
+        || [get_property $pin slew_max] <= $::env(ECO_DRIVER_SLEW)
+        || [get_property $pin slack_max] >= $setup_margin} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[[$inst getMaster] isBlock] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_drive_[incr drive_count]
+    puts "eco: buffer beside [get_full_name $pin]"
+  }
+}
+
 # Setup repair can string new buffers one after another on a side path and
 # then read that path as met (52 in a row on the combiner's sum, -0.89 ns at
 # sign-off, run top-r4). Where a level sets a limit, longer runs of new

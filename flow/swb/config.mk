@@ -103,7 +103,9 @@ export ECO_CAP_MARGIN = 25
 export ECO_MACRO_DRIVER_MIN_LENGTH = 300
 # The route of the ECO's changed nets took the combiner's stage B sum from
 # -0.042 ns at the ECO's input to -0.209 ns, the net of its last xnor2_1
-# grown from 77 to 100 fF (run top-v1), so setup is repaired to 0.3 ns, with
-# the nets on the partitions' pins left to the flow.
+# grown from 77 to 100 fF (run top-v1). Setup is repaired to 0.3 ns, with
+# the nets on the partitions' pins left to the flow, and a cell that drives
+# a path short of that at over 0.6 ns of slew gets a buffer beside it.
 export ECO_SETUP_MARGIN = 0.3
 export ECO_KEEP_BLOCK_NETS = swb_part
+export ECO_DRIVER_SLEW = 0.6
