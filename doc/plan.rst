@@ -606,22 +606,33 @@ part-r11). The last misses of the routed partition are mended by the ECO
 stage (``make swb_part-eco``, ``flow/common/eco.tcl``) on its routed
 database. It extracts the layout with each corner's capacitance, as
 sign-off does, buffers the ports that meet logic directly, repairs slew,
-capacitance and fanout with a 10% margin, then setup and hold (0.06 ns).
-Setup is repaired only where the extracted layout misses it, to 0.25 ns in
-the partition, since the rerouted nets take back part of the repair. Runs
-of more than four new buffers that the setup repair strings together are
-taken out and the path is repaired again by sizing alone. Only the new and
-resized cells are legalized, only their nets are routed again, and up to
-three rounds of antenna repair follow.
+capacitance and fanout with a 10% margin (20% on slew in the partition),
+then setup and hold (0.06 ns). Setup is repaired wherever the extracted
+layout reads less than 0.25 ns in the partition, since the rerouted nets
+take back part of the repair. Runs of more than four new buffers that the
+setup repair strings together are taken out and the path is repaired again
+by sizing alone. Only the new and resized cells are legalized, only their
+nets are routed again, and up to three rounds of antenna repair follow.
 
-The top's ECO differs in three settings. Its new nets are long, so it
-repairs capacitance with a 25% margin. It sizes a ``buf_1`` or ``buf_2``
-that drives an SRAM input on a net spanning 300 um or more up to
-``buf_4``. It puts a diode beside the inputs of each changed net spanning
-200 um or more, as long as the net keeps within the fanout limit of eight
-loads with its diodes. Long nets are buffered earlier, at placement with a
-60% capacitance margin, because the ECO cannot buffer a net whose extracted
-parasitics it has read.
+The top's ECO differs in five settings. Its new nets are long, so it
+repairs capacitance with a 25% margin, and setup to 0.3 ns, with the nets
+on the partitions' pins held out of the setup repair. A cell that drives a
+path short of that margin at more than 0.6 ns of slew gets a ``buf_4``
+beside it, since the coupling of the rerouted nets beside such a net adds
+to its delay after the repair. It sizes a ``buf_1`` or ``buf_2`` that
+drives an SRAM input on a net spanning 300 um or more up to ``buf_4``. It
+puts a diode beside the inputs of each changed net spanning 200 um or
+more, or driven by a partition, as long as the net keeps within the fanout
+limit of eight loads with its diodes. Long nets are buffered earlier, at
+placement with a 60% capacitance margin, because the ECO's repair of
+routed nets proved fragile (``EST-0104`` once its database had been edited
+directly, run top-r8).
+
+Both levels put antenna diodes in before global routing, because neither
+abstract carries antenna values for a partition's pins. The partition puts
+one beside each gate behind an input pin and each driver of an output pin.
+The top puts one beside each top gate that a partition output drives, and
+beside each partition input on a top net of 200 um or more.
 
 Power
 -----

@@ -15,7 +15,8 @@ proc net_span {terms} {
 }
 
 # An output port that no buffer of its own drives, or whose net also feeds
-# logic, gets a buf_2 beside the pin, named PREFIX and the port's name (its
+# logic (an antenna diode is no logic), gets a buf_2 beside the pin, named
+# PREFIX and the port's name (its
 # inner net PREFIX net_ and the port's name). The port keeps its net, whose
 # name the netlist gives the port, and the driver and the logic move to the
 # net behind the buffer: moved the other way, the old net kept the port's
@@ -33,7 +34,7 @@ proc buffer_output_ports {block prefix} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
         set from_buffer [string match sg13g2_*buf_* [[[$term getInst] getMaster] getName]]
-      } else {
+      } elseif {[[[$term getInst] getMaster] getName] ne "sg13g2_antennanp"} {
         set alone 0
       }
     }

@@ -53,8 +53,8 @@ export SCAN_PORT_LOCKUP = 1
 
 # Placement underestimated the long scan, ring and sample-bus nets by up to
 # 58% (475.6 fF at u_part3/scan_out[1], run top-r5). At a 35% margin, 26 buf_2
-# repeaters still drove up to 391 fF once routed (run top-r7), and the ECO
-# cannot split a wire whose parasitics it has read (EST-0104).
+# repeaters still drove up to 391 fF once routed (run top-r7), and the ECO's
+# capacitance repair of routed wires stopped with EST-0104 (run top-r8).
 export CAP_MARGIN = 60
 export SLEW_MARGIN = 30
 
