@@ -6,10 +6,11 @@ uncertainty, and hold over both corners. Overflow is that of global
 routing. Area is the standard cell area without fill. The record of each
 run is in the file of the same name, except for runs recorded with the run
 they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
-part-e5, top-r9 and top-r10 in top-r8, and part-f1 in top-f1, part-v1 in top-v1. Rows with a routed database give the
-sign-off command's figures (extracted parasitics, every corner). The top
-reads the partition's views, written from its routed database by ``make
-swb_part-views`` into the partition's results folder.
+part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
+top-v1, top-e2 in top-e1 and part-v2 in top-v2. Rows with a routed
+database give the sign-off command's figures (extracted parasitics, every
+corner). The top reads the partition's views, written from its routed
+database by ``make swb_part-views`` into the partition's results folder.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +415,43 @@ swb_part-views`` into the partition's results folder.
      - 0
      - 580,069
      - 7112cac
+   * - top-e1
+     - swb, top-v1's ECO repeated, setup repaired to 0.3 ns
+     - ECO and its extraction
+     - -0.229
+     - -0.229
+     - 
+     - 
+     - 
+     - 
+     - a8305a3
+   * - top-e2
+     - swb, as top-e1 with a buffer beside slow drivers
+     - ECO, finish, sign-off slack and electrical
+     - 0.000
+     - 0
+     - +0.010
+     - 
+     - 
+     - 
+     - 46e3605
+   * - part-v2
+     - swb_part, release run, port diodes before global route
+     - whole sign-off, SIGNOFF FAIL (record: excepted endpoints; stale pending rows)
+     - +0.041
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,083,220
+     - 46e3605
+   * - top-v2
+     - swb, release run, ECO setup margin 0.3 ns
+     - whole sign-off, SIGNOFF FAIL (levels; stale pending rows); own checks pass but the stricter antenna reading (two gates)
+     - 0.000
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 572,819
+     - 46e3605

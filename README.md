@@ -10,22 +10,31 @@ scheduler, the combiner of the partial sums, an fs/4 quadrature demodulator,
 two IQ frame SRAMs, a 64-bit valid/ready read-out port and a register ring
 on its own clock.
 
-![The routed top with its four partitions (run top-f1)](runs/swb_routed.png)
+![The routed top with its four partitions (run top-v2)](runs/swb_routed.png)
 
-The design is not signed off. One `make signoff` from a clean checkout of
-commit f1246aa, with an empty build folder, built both levels from RTL to
-GDS with their ECOs and gave SIGNOFF PASS at the partition (run part-f1)
-and at the top (run top-f1), and every project check of that commit passed
-(run record top-f1, 3 h 37 min). A stricter reading of the kit's antenna
-deck, added as a project check since (`make check-antenna-strict`), finds
-212 markers over its bar on that layout (run record top-a1).
+The design is not signed off. The release run of commit 46e3605 (runs
+part-v2 and top-v2, run record top-v2), one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
+passed every check of the sign-off command at both levels but one recorded
+figure: the partition's count of endpoints under timing exceptions, 8,204
+against 8,190 recorded from run part-e5, which the record holds exactly and
+which moves with the layout. Its other failures are rows of the pending
+list, held over from run top-v1, whose items now pass. Of the project's
+own checks, all passed but the stricter antenna reading of the top's GDS,
+which found two hold cells on partition outputs over its bar (ratios 340.6
+and 315.4), down from 148 markers in run top-v1.
 
-The release run of commit 7112cac (runs part-v1 and top-v1, run record
-top-v1), which adds antenna diodes, failed: a clock-gate enable in the
-partition is 46 ps over its slew limit, one path of combiner stage B misses
-setup by 0.209 ns, and 148 antenna markers remain in the stricter reading.
-Every miss stands in `signoff/pending` with its figure. Release 1.0 is not
-made (see Open).
+The recorded figures are therefore written by a run of their own
+(`make signoff SIGNOFF_FLAGS=--record`) of commit 5590502, which also
+keeps a partition output's antenna diode on the port's own net (runs
+part-v3 and top-v3). That run was still going when this README was
+written. Release 1.0 is then one `make signoff
+SIGNOFF_FLAGS=--release` of that commit's flow from a clean clone (see
+Open).
+
+The last run that passed the sign-off command at both levels is the `make
+signoff` of commit f1246aa from a clean checkout (runs part-f1 and top-f1,
+run record top-f1).
 
 RTL was frozen at commit 1360493. Two changes followed, each with its
 reason from a report named in its commit: the combiner's sum of its four
@@ -38,33 +47,32 @@ of the design review.
 
 ## Targets and results
 
-Figures come from the `make signoff` of commit f1246aa (runs part-f1 and
-top-f1, run record top-f1), the last one that passed the sign-off command
-at both levels, unless a row names another run. The release run's figures
-are in run record top-v1.
+Figures come from the release run of commit 46e3605 (runs part-v2 and
+top-v2, run record top-v2), in which every check but the partition's
+recorded figure passed, unless a row names another run.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.025 ns in `func`, +0.174 ns in `shift`; top 0.000 ns in `func`, set by a scan lockup latch that borrows (+1.71 ns in `shift`), no register path misses | part-f1, top-f1 |
-| hold, every corner | 50 ps uncertainty | partition +0.017 ns (fast corner); top +0.018 ns (fast corner), +0.130 ns at the slow corner | part-f1, top-f1 |
-| frame completion, 8 lanes | at most 1,600 cycles | 1,253 cycles in the workload run, 1,409 in the 32-line conflict run, 2,230 in the stall run (outside the geometry limits on purpose) | part-f1, top-f1 |
-| partition utilization | 52% on the routed database | 52.08% at 1,670 x 1,682.1 um | part-f1 |
-| partition outline | 2,800,000 to 2,818,000 um2 | 2,809,107 um2 | part-f1 |
-| cells, partition | 108,000 planned (twice the synthesized 54,000; first estimate 17,000) | 53,556 logic cells synthesized, 70,565 placed | part-f1 |
-| cells, top's own logic | 14,000 planned, ceiling 28,000 | 15,575 logic cells synthesized, 28,079 placed | top-f1 |
-| slew, capacitance, fanout | Liberty and SDC limits | partition met (worst 281 fF); top met (worst 281.7 fF, IQ SRAM data input slew 0.47 ns against 0.595 ns, fanout 8) | part-f1, top-f1 |
-| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (worst clock slew 87 ps in the partition, 96 ps at the top) | part-f1, top-f1 |
-| static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added at 1.25 times peak: 0.78% on VDD (9.4 mV), 0.65% on VSS; each level under 0.8% at peak (partition 0.08%, top 0.54%) | part-f1, top-f1 |
-| current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 rail beside the inside corner at 35.4% of the limit, worst via a partition Via1 to Via3 stack at 4.0% | part-e5, top-r10 (`doc/power.rst`) |
-| power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.4 mW in all (250.4 mA a rail at 1.2 V) | part-f1, top-f1 |
-| antennas | none over the rule | none at either level in the sign-off command, which reads no antenna values at the partitions' pins; in the stricter reading of the top's GDS 212 markers over a ratio of 220 (top-r10, the layout that top-f1 repeated) and 148 after the diodes of commit fd767ec (top-v1) | part-f1, top-f1, top-r10, top-v1 |
-| DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-f1, top-f1 |
-| gate-level bench | the bench on the netlists | passes at both levels | part-f1, top-f1 |
-| scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-f1, top-f1 |
-| coverage | 90% of lines and branches | partition 99.6% and 99.6%, top 99.4% and 99.2% | bench of commit bf532aa |
-| mutants | 85% of all and 70% of control mutants | partition 90% and 90%, top 100% and 100% | bench of commit bf532aa |
-| flat timing across the hierarchy | both corners, both modes | setup 0.000 ns (the lockup latch) in `func` and +0.174 ns in `shift` at the slow corner, hold +0.130 ns slow and +0.018 ns fast, no violating endpoint | part-f1, top-f1 |
-| hand-off views | Liberty arcs equal to the routed timing | every arc of the top's views within 0.24 ps at each corner and mode, against a tolerance of 1 ps (`make check-views` of commit 39abde2 on the same build) | top-f1 |
+| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.041 ns in `func`, +0.327 ns in `shift`; top 0.000 ns in `func`, set by a scan lockup latch that borrows (+2.130 ns in `shift`), no register path misses | part-v2, top-v2 |
+| hold, every corner | 50 ps uncertainty | partition +0.042 ns (fast corner); top +0.036 ns (fast corner), +0.167 ns at the slow corner | part-v2, top-v2 |
+| frame completion, 8 lanes | at most 1,600 cycles | 1,253 cycles in the workload run, 1,409 in the 32-line conflict run, 2,230 in the stall run (outside the geometry limits on purpose) | part-v2, top-v2 |
+| partition utilization | 52% on the routed database | 52.12% at 1,670 x 1,682.1 um | part-v2 |
+| partition outline | 2,800,000 to 2,818,000 um2 | 2,809,107 um2 | part-v2 |
+| cells, partition | 108,000 planned (twice the synthesized 54,000; first estimate 17,000) | 53,556 logic cells synthesized, 70,743 placed | part-v2 |
+| cells, top's own logic | 14,000 planned, ceiling 28,000 | 15,575 logic cells synthesized, 28,040 placed | top-v2 |
+| slew, capacitance, fanout | Liberty and SDC limits | partition met (closest: a bank data output at 52.4 fF against 64 fF); top met (closest: 285.7 fF against 300 fF, IQ SRAM enable slew 0.47 ns against 0.595 ns, fanout 8) | part-v2, top-v2 |
+| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (worst clock slew 96.8 ps in the partition, 95.5 ps at the top) | part-v2, top-v2 |
+| static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added at 1.25 times peak: 0.786% on VDD (9.4 mV), 0.671% on VSS; each level under 0.8% at peak (partition 0.091%, top 0.543%) | part-v2, top-v2 |
+| current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 rail at x 1,725 um, y 1,792 um at 43.8% of the limit, worst via the TopVia2 array of the tap at x 6,773 um at 5.1% (`make check-power-margin`) | part-v2, top-v2 |
+| power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.2 mW in all | part-v2, top-v2 |
+| antennas | none over the rule | none at either level in the sign-off command, which reads no antenna values at the partitions' pins; in the stricter reading of the top's GDS 148 markers over a ratio of 220 in run top-v1 and 22 in run top-v2 (two hold cells on partition outputs, up to 340.6) | part-v2, top-v2 |
+| DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-v2, top-v2 |
+| gate-level bench | the bench on the netlists | passes at both levels | part-v2, top-v2 |
+| scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-v2, top-v2 |
+| coverage | 90% of lines and branches | partition 99.6% and 99.6%, top 99.4% and 99.2% | part-v2, top-v2 |
+| mutants | 85% of all and 70% of control mutants | partition 90% and 90%, top 100% and 100% | part-v2, top-v2 |
+| flat timing across the hierarchy | both corners, both modes | setup 0.000 ns (the lockup latch) in `func` and +0.327 ns in `shift` at the slow corner, hold +0.167 ns slow and +0.036 ns fast, no violating endpoint | part-v2, top-v2 |
+| hand-off views | Liberty arcs equal to the routed timing | every arc of the top's views within 0.24 ps at each corner and mode, against a tolerance of 1 ps (`make check-views`) | top-v2 |
 | routed paths of the design review | R4 and R5 | acquisition broadcast +4.62 ns to partition 3, IQ read +1.24 ns (`make swb-final-timing`) | top-r10 |
 
 ## What is closed and what is open
@@ -93,6 +101,10 @@ Closed:
   tree.
 - Sign-off of both levels from one `make signoff` on a clean checkout
   (runs part-f1 and top-f1), with every own check of that commit passing.
+- The misses of release run top-v1: the partition's clock-gate enable slew
+  (its ECO now repairs slew with a 20% margin) and the top's setup on
+  combiner stage B (its ECO repairs setup to 0.3 ns and buffers slow
+  drivers on paths short of that), both met in run top-v2.
 - The top's grid: staggered taps on three TopMetal2 straps each and 24 um
   straps, which took the top's drop from 15.1 mV to 6.5 mV at peak.
 - Own checks: four-state simulation after reset, scan shift, flat timing,
@@ -102,25 +114,15 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-- The partition's slew at one clock-gate enable of the capture unit,
-  2.553 ns against 2.507 ns at the slow corner (run part-v1). The
-  partition's ECO repaired other nets once its constraints gained the
-  0.3 pF design limit (commit 23ed264), and its 10% margin did not cover
-  this pin.
-- The top's setup, -0.209 ns on one path of combiner stage B, where an
-  `xnor2_1` drives 100 fF at 1.30 ns of slew (run top-v1). The ECO read the
-  top as met in its own extraction and made no setup repair. Flat timing
-  fails on the same path.
-- The stricter antenna reading of the top's GDS: partition 0's `ring_in`
-  input buffers (ratios up to 391.9), whose top wire runs down the west
-  margin without rows and joins its diode and driver only on Metal5, and
-  one gate beside partition 0's output pins (432.4). A diode beside each of
-  the partition's input buffers, made in its ECO, stopped that ECO's route
-  (`DRT-0352`, run record top-v1) and was taken out again.
-- The recorded figures (`runs/signoff.csv`), to be recorded again from the
-  release run once both levels pass.
-- Release 1.0: `signoff run --release` at both levels and a `make signoff`
-  from a clean clone of the release commit.
+- The stricter antenna reading of the top's GDS: two hold cells on the
+  `ps_data` outputs of partitions 0 and 2, at ratios 340.6 and 315.4 (run
+  top-v2). The partition's ECO had buffered its output ports again and left
+  the wire up to each pin without its diode. Commit 5590502 keeps those
+  ports unbuffered (runs part-v3 and top-v3).
+- The recorded figures (`runs/signoff.csv`), written by the run of commit
+  5590502 with `--record` (runs part-v3 and top-v3).
+- Release 1.0: one `make signoff SIGNOFF_FLAGS=--release` from a clean
+  clone, with the flow of commit 5590502 and its recorded figures.
 
 Known weaknesses:
 
@@ -143,11 +145,20 @@ Known weaknesses:
   integration notes ask for both clocks to run.
 - The scan shift simulation is two-state, at zero delay, and checks shift
   only, not capture.
-- The ECO cannot buffer a routed net whose extracted parasitics it has read
-  (OpenROAD stops with `EST-0104`), so long nets are buffered at placement
-  with a 60% capacitance margin and the ECO only resizes them. Its setup
-  repair runs only when setup is missed, since on the top's scan lockup
-  latches it stopped with `GRT-0703`.
+- The ECO's repair of routed nets has been fragile: its capacitance repair
+  stopped with `EST-0104` after direct database edits (run top-r8), and
+  its setup repair with `GRT-0703` on the top's scan lockup latches (run
+  top-r9). Long nets are therefore buffered at placement with a 60%
+  capacitance margin, the top's ECO keeps the nets on partition pins out
+  of its setup repair, and it buffers only a driver that is slower than
+  0.6 ns on a path short of its margin.
+- The top's worst hold endpoints are IQ SRAM address pins (+0.036 ns in
+  run top-v2, +0.010 ns in run top-e2). The ECO sizes the drivers of long
+  SRAM input nets to `buf_4` after its hold repair, which takes hold slack
+  from such pins.
+- The sign-off command counts the partition's antenna diodes as
+  capacitance and not as fanout. Two partition nets drive nine and eleven
+  pins with the diodes of the ECO's antenna repair (run part-v2).
 - The ECO's fast-corner extraction holds 0.786 times the nominal
   capacitance, where sign-off takes 0.88, because OpenROAD's `adjust_rc`
   scales from the extracted values. The ECO therefore reads hold about
