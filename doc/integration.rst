@@ -335,9 +335,9 @@ on the top's GDS, and no density rule was checked at either level, so the
 macro holds no metal fill. The top's LVS compared the partitions and SRAMs
 as black boxes, each of which passed on its own (the partition with the
 SRAMs as black boxes). The chip's DRC must therefore run the extra rules
-and the density rules over the macro, with the chip's fill. A stricter reading of the
-kit's antenna deck, which the macro does not pass yet, is listed with its
-markers in the run records (top-a1).
+and the density rules over the macro, with the chip's fill. A stricter
+reading of the kit's antenna deck, which the macro does not pass yet, is
+listed with its markers in the run records (top-a1, top-v2).
 
 Integrator's part
 -----------------
