@@ -177,8 +177,8 @@ Known weaknesses:
   added in commit 23ed264.
 - The stricter antenna check accepts metal ratios up to 220 against the
   rule's 200, as the sign-off command's notes for this kit allow for that
-  reading. 288 markers of run top-v1 fall there, the largest group the bank
-  SRAMs' own data inputs at 201 to 207.
+  reading. 296 markers of run top-v2 fall there, the largest group the bank
+  SRAMs' own data inputs at up to 207.
 - The top's LEF gives no antenna areas on its pins and its inputs carry no
   diodes, so the chip's router cannot judge its own wires to them.
 - The top's hand-off LEF marks the L with an OVERLAP shape and leaves the
