@@ -7,7 +7,7 @@ routing. Area is the standard cell area without fill. The record of each
 run is in the file of the same name, except for runs recorded with the run
 they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
 part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
-top-v1, top-e2 in top-e1 and part-v2 in top-v2. Rows with a routed
+top-v1, top-e2 in top-e1, part-v2 in top-v2 and part-v3 in top-v3. Rows with a routed
 database give the sign-off command's figures (extracted parasitics, every
 corner). The top reads the partition's views, written from its routed
 database by ``make swb_part-views`` into the partition's results folder.
@@ -455,3 +455,23 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 572,819
      - 46e3605
+   * - part-v3
+     - swb_part, record run, output diodes on the port nets
+     - sign-off under way at landing
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 5590502
+   * - top-v3
+     - swb, record run
+     - ECO, stopped (DRT-0352 after antenna repair)
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 5590502

@@ -24,13 +24,16 @@ own checks, all passed but the stricter antenna reading of the top's GDS,
 which found two hold cells on partition outputs over its bar (ratios 340.6
 and 315.4), down from 148 markers in run top-v1.
 
-The recorded figures are therefore written by a run of their own
-(`make signoff SIGNOFF_FLAGS=--record`) of commit 5590502, which also
-keeps a partition output's antenna diode on the port's own net (runs
-part-v3 and top-v3). That run was still going when this README was
-written. Release 1.0 is then one `make signoff
-SIGNOFF_FLAGS=--release` of that commit's flow from a clean clone (see
-Open).
+The recorded figures must therefore be written by a run of their own
+(`make signoff SIGNOFF_FLAGS=--record`), since the command refuses to
+record in a release run. That run of commit 5590502, which also keeps a
+partition output's antenna diode on the port's own net (runs part-v3 and
+top-v3, run record top-v3), stopped in the top's ECO: twelve of its
+rerouted nets broke the antenna rule, and the route after their repair
+refused the new guides (`DRT-0352`). The partition's sign-off in that
+run was still going at this landing. Release 1.0 needs that stop mended,
+then the record run and one `make signoff SIGNOFF_FLAGS=--release` of the
+same flow from a clean clone (see Open).
 
 The last run that passed the sign-off command at both levels is the `make
 signoff` of commit f1246aa from a clean checkout (runs part-f1 and top-f1,
@@ -119,10 +122,15 @@ Open (each listed in `signoff/pending` with its figure):
   top-v2). The partition's ECO had buffered its output ports again and left
   the wire up to each pin without its diode. Commit 5590502 keeps those
   ports unbuffered (runs part-v3 and top-v3).
-- The recorded figures (`runs/signoff.csv`), written by the run of commit
-  5590502 with `--record` (runs part-v3 and top-v3).
+- The top's ECO on the layout of commit 5590502: twelve rerouted nets over
+  the antenna rule, and the route after their repair stopped with
+  `DRT-0352` (run top-v3). The ECO's antenna rounds after its route are
+  the step to replace, for example by diodes placed before that route on
+  every changed net that the rule can reach.
+- The recorded figures (`runs/signoff.csv`), to be written by a run with
+  `--record` of the flow that the release will use.
 - Release 1.0: one `make signoff SIGNOFF_FLAGS=--release` from a clean
-  clone, with the flow of commit 5590502 and its recorded figures.
+  clone, with that flow and its recorded figures.
 
 Known weaknesses:
 
