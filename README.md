@@ -199,8 +199,8 @@ Known weaknesses:
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME on commit 475e5a0 (21 minutes, beside a running check), after
-which only this line changed.
+empty HOME on commit e07a459 (24 minutes, beside two running flows), after
+which only documents and run records changed.
 
 ## Use
 
