@@ -31,3 +31,26 @@ The route after the repair's diodes refused their guides, as it did on the
 congested top of run top-r4.
 
 Not run: the top's finish, views and sign-off, and the own checks.
+
+Trials on the stopped top (top-e3)
+----------------------------------
+
+The top's ECO was repeated on the same input in a copy of the build
+folder, 6 threads, with no antenna round, to see the nets:
+
+- With the commit's settings, the twelve nets are all hold cells that the
+  ECO put on the top's own input ports (eleven ``smp_data`` bits on the
+  notch's south edge and ``scan_in[3]``), about 40 um from their pins,
+  with detoured wire up to a metal ratio of 276 against 200. This ECO
+  inserted 224 hold buffers, where that of run top-v2 inserted 8. Its
+  input also read setup at -0.645 ns on ``u_combine.u_stage_b.popped``,
+  which the repair met.
+- With a diode beside the inputs of every changed net
+  (``ECO_DIODE_MIN_LENGTH=0``, 724 diodes), the route ended with no
+  violation and one antenna net was left, a clock-gate enable in combiner
+  stage B. The ECO's own extraction then read setup 0.000 ns (the lockup
+  latches), hold +0.05 ns, and two capacitance misses of 0.31 pF against
+  0.30 pF on long strip nets that a ``buf_8`` drives into one ``buf_2``.
+
+Neither setting went into the flow: the second needs its capacitance
+misses explained and the last antenna net handled before a record run.

@@ -122,11 +122,11 @@ Open (each listed in `signoff/pending` with its figure):
   top-v2). The partition's ECO had buffered its output ports again and left
   the wire up to each pin without its diode. Commit 5590502 keeps those
   ports unbuffered (runs part-v3 and top-v3).
-- The top's ECO on the layout of commit 5590502: twelve rerouted nets over
-  the antenna rule, and the route after their repair stopped with
-  `DRT-0352` (run top-v3). The ECO's antenna rounds after its route are
-  the step to replace, for example by diodes placed before that route on
-  every changed net that the rule can reach.
+- The top's ECO on the layout of commit 5590502: twelve hold cells on the
+  top's input ports over the antenna rule, and the route after their
+  repair stopped with `DRT-0352` (run top-v3). With a diode before the
+  route on every changed net, one antenna net and two capacitance misses
+  of 0.31 pF against 0.30 pF were left (trial top-e3, run record top-v3).
 - The recorded figures (`runs/signoff.csv`), to be written by a run with
   `--record` of the flow that the release will use.
 - Release 1.0: one `make signoff SIGNOFF_FLAGS=--release` from a clean
