@@ -41,7 +41,7 @@ folder, 6 threads, with no antenna round, to see the nets:
 - With the commit's settings, the twelve nets are all hold cells that the
   ECO put on the top's own input ports (eleven ``smp_data`` bits on the
   notch's south edge and ``scan_in[3]``), about 40 um from their pins,
-  with detoured wire up to a metal ratio of 276 against 200. This ECO
+  with detoured wire up to a metal ratio of 365 against 200. This ECO
   inserted 224 hold buffers, where that of run top-v2 inserted 8. Its
   input also read setup at -0.645 ns on ``u_combine.u_stage_b.popped``,
   which the repair met.
