@@ -457,13 +457,13 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 46e3605
    * - part-v3
      - swb_part, record run, output diodes on the port nets
-     - sign-off under way at landing
-     - 
-     - 
-     - 
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.035
      - 0
-     - 
-     - 
+     - +0.043
+     - 0
+     - 0
+     - 1,082,545
      - 5590502
    * - top-v3
      - swb, record run

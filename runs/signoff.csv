@@ -14,16 +14,16 @@ swb,synth_cells,16891
 swb,timed_endpoints,22686
 swb,wire_length_um,2.36513e+06
 swb_part,bench_frame_cycles,1253
-swb_part,cell_area_um2,1.08249e+06
+swb_part,cell_area_um2,1.08255e+06
 swb_part,core_area_um2,2.78027e+06
 swb_part,die_area_um2,2.80911e+06
-swb_part,excepted_endpoints,8190
+swb_part,excepted_endpoints,8204
 swb_part,exceptions,10
-swb_part,hold_slack_ns,0.016788
+swb_part,hold_slack_ns,0.042742
 swb_part,max_delays_ns,48.695
 swb_part,period_ns,8.695
-swb_part,power_mw,63.2146
-swb_part,setup_slack_ns,0.025003
+swb_part,power_mw,63.2235
+swb_part,setup_slack_ns,0.035103
 swb_part,synth_cells,61002
-swb_part,timed_endpoints,27944
-swb_part,wire_length_um,3.29521e+06
+swb_part,timed_endpoints,27951
+swb_part,wire_length_um,3.2967e+06

@@ -13,8 +13,21 @@ The pending list in that clone was brought to commits 53bd831 and b1796b7
 before each level's sign-off began. Those commits changed nothing but the
 list.
 
-The partition went from RTL to its views, and its sign-off started at
-04:35. The top's ECO then stopped in its antenna round:
+The partition went from RTL to its views, and its sign-off ran from
+04:35 to 06:06 and passed, writing its figures to the record:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5460 s
+   SIGNOFF PASS swb_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.035 ns (``func``) and +0.370 ns (``shift``) at the
+slow corner, hold +0.043 ns, standard cell area 1,082,545 um2, 63.2 mW at
+peak, 0.091% of drop at peak, 8,204 endpoints under exceptions. The kit's
+extra DRC rules took 91 min beside the other runs, against 22 min for the
+whole DRC check in run part-v2.
+
+The top's ECO stopped in its antenna round:
 
 .. code-block:: text
 

@@ -30,10 +30,11 @@ record in a release run. That run of commit 5590502, which also keeps a
 partition output's antenna diode on the port's own net (runs part-v3 and
 top-v3, run record top-v3), stopped in the top's ECO: twelve of its
 rerouted nets broke the antenna rule, and the route after their repair
-refused the new guides (`DRT-0352`). The partition's sign-off in that
-run was still going at this landing. Release 1.0 needs that stop mended,
-then the record run and one `make signoff SIGNOFF_FLAGS=--release` of the
-same flow from a clean clone (see Open).
+refused the new guides (`DRT-0352`). The partition of that run passed
+the sign-off command (run part-v3, SIGNOFF PASS), and its figures are the
+partition's rows of `runs/signoff.csv`. Release 1.0 needs the top's stop
+mended, then the top's record and one `make signoff
+SIGNOFF_FLAGS=--release` of the same flow from a clean clone (see Open).
 
 The last run that passed the sign-off command at both levels is the `make
 signoff` of commit f1246aa from a clean checkout (runs part-f1 and top-f1,
@@ -127,8 +128,9 @@ Open (each listed in `signoff/pending` with its figure):
   repair stopped with `DRT-0352` (run top-v3). With a diode before the
   route on every changed net, one antenna net and two capacitance misses
   of 0.31 pF against 0.30 pF were left (trial top-e3, run record top-v3).
-- The recorded figures (`runs/signoff.csv`), to be written by a run with
-  `--record` of the flow that the release will use.
+- The top's recorded figures (`runs/signoff.csv`), to be written by a run
+  with `--record` of the flow that the release will use. The partition's
+  rows come from run part-v3 and hold while no partition input changes.
 - Release 1.0: one `make signoff SIGNOFF_FLAGS=--release` from a clean
   clone, with that flow and its recorded figures.
 
