@@ -65,5 +65,11 @@ folder, 6 threads, with no antenna round, to see the nets:
   latches), hold +0.05 ns, and two capacitance misses of 0.31 pF against
   0.30 pF on long strip nets that a ``buf_8`` drives into one ``buf_2``.
 
-Neither setting went into the flow: the second needs its capacitance
-misses explained and the last antenna net handled before a record run.
+- With the commit's settings again, followed by the ECO's own extraction,
+  the same two capacitance misses appeared, so they come from this top's
+  ECO route and not from the diodes. The ECO's repair reads both nets
+  under its 25% margin at its input.
+
+Neither setting went into the flow. The next step is the hold repair that
+puts a buffer on each of so many of the top's input port nets, and the
+detours in the strip that follow, before a record run of the top.
