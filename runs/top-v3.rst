@@ -66,10 +66,12 @@ folder, 6 threads, with no antenna round, to see the nets:
   0.30 pF on long strip nets that a ``buf_8`` drives into one ``buf_2``.
 
 - With the commit's settings again, followed by the ECO's own extraction,
-  the same two capacitance misses appeared, so they come from this top's
-  ECO route and not from the diodes. The ECO's repair reads both nets
-  under its 25% margin at its input.
+  the same two capacitance misses appeared, so they do not come from the
+  diodes. The ECO's input already read both nets at 0.306 and 0.308 pF,
+  each a ``buf_8`` driving about 750 um to one ``buf_2`` near the inside
+  corner, and its capacitance repair left them as they were.
 
-Neither setting went into the flow. The next step is the hold repair that
-puts a buffer on each of so many of the top's input port nets, and the
-detours in the strip that follow, before a record run of the top.
+Neither setting went into the flow. The next steps are the hold repair
+that puts a buffer on so many of the top's input port nets, and the two
+long nets that the top's flow leaves over the capacitance limit, before a
+record run of the top.

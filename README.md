@@ -126,8 +126,9 @@ Open (each listed in `signoff/pending` with its figure):
 - The top's ECO on the layout of commit 5590502: twelve hold cells on the
   top's input ports over the antenna rule, and the route after their
   repair stopped with `DRT-0352` (run top-v3). With a diode before the
-  route on every changed net, one antenna net and two capacitance misses
-  of 0.31 pF against 0.30 pF were left (trial top-e3, run record top-v3).
+  route on every changed net, one antenna net was left (trial top-e3, run
+  record top-v3). Two long nets of that top's flow read 0.31 pF against
+  0.30 pF at the ECO's input, and its repair left them.
 - The top's recorded figures (`runs/signoff.csv`), to be written by a run
   with `--record` of the flow that the release will use. The partition's
   rows come from run part-v3 and hold while no partition input changes.
