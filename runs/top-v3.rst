@@ -43,7 +43,11 @@ differ, and twelve of them broke the antenna rule after the ECO's route.
 The route after the repair's diodes refused their guides, as it did on the
 congested top of run top-r4.
 
-Not run: the top's finish, views and sign-off, and the own checks.
+The make target then ran what it could and ended at 06:25. Of the own
+checks, the partition's scan shift, the four-state run and utilization
+passed. Flat timing and the power margin failed on the top's missing
+sign-off files, as a check that cannot run must. Not run: the top's
+finish, views and sign-off, and the top's other own checks.
 
 Trials on the stopped top (top-e3)
 ----------------------------------
