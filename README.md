@@ -116,7 +116,8 @@ Closed:
   views and the stricter antenna reading (`scripts/`), each seen to fail on
   a bad input.
 
-Open (each listed in `signoff/pending` with its figure):
+Open (the misses of sign-off and of the own checks also stand in
+`signoff/pending` with their figures):
 
 - The stricter antenna reading of the top's GDS: two hold cells on the
   `ps_data` outputs of partitions 0 and 2, at ratios 340.6 and 315.4 (run
