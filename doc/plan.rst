@@ -612,18 +612,23 @@ layout reads less than 0.25 ns in the partition, since the rerouted nets
 take back part of the repair. Runs of more than four new buffers that the
 setup repair strings together are taken out and the path is repaired again
 by sizing alone. Only the new and resized cells are legalized, only their
-nets are routed again, and up to three rounds of antenna repair follow.
+nets are routed again, and up to three rounds of antenna repair follow,
+routed with congestion allowed as the ECO's own route is.
 
-The top's ECO differs in five settings. Its new nets are long, so it
+The top's ECO differs in six settings. Its new nets are long, so it
 repairs capacitance with a 25% margin, and setup to 0.3 ns, with the nets
 on the partitions' pins held out of the setup repair. A cell that drives a
 path short of that margin at more than 0.6 ns of slew gets a ``buf_4``
 beside it, since the coupling of the rerouted nets beside such a net adds
 to its delay after the repair. It sizes a ``buf_1`` or ``buf_2`` that
-drives an SRAM input on a net spanning 300 um or more up to ``buf_4``. It
-puts a diode beside the inputs of each changed net spanning 200 um or
-more, or driven by a partition, as long as the net keeps within the fanout
-limit of eight loads with its diodes. Long nets are buffered earlier, at
+drives an SRAM input on a net spanning 300 um or more up to ``buf_4``,
+ahead of the hold repair. It puts a diode beside the inputs of each changed
+net spanning 200 um or more, driven by a partition or holding a top port,
+as long as the net keeps within the fanout limit of eight loads with its
+diodes. A net that the extracted layout reads over its driver's
+capacitance limit gets a ``buf_8`` halfway along it, since the capacitance
+repair reads placement estimates on the nets that it visits. Long nets are
+buffered earlier, at
 placement with a 60% capacitance margin, because the ECO's repair of
 routed nets proved fragile (``EST-0104`` once its database had been edited
 directly, run top-r8).

@@ -157,6 +157,55 @@ foreach net [$block getNets] {
   puts "eco: [$net getName] split into $groups groups"
 }
 
+# A level can ask for a buffer halfway along each net whose extracted wires
+# load its driver beyond the limit. The capacitance repair below reads
+# placement estimates on the nets that it visits, and left two repeaters of
+# the top at 0.31 pF against 0.30 pF, where placement had estimated 0.14 pF
+# (run top-v3).
+if {[env_var_exists_and_non_empty ECO_SPLIT_OVER_CAP]} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set over {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      lappend over $name
+    }
+  }
+  if {[llength $over] != [sta::max_capacitance_violation_count]} {
+    error "eco: [llength $over] of [sta::max_capacitance_violation_count] capacitance violations read"
+  }
+
+  set units [$block getDbUnitsPerMicron]
+  set split_count 0
+  foreach name $over {
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      puts "eco: $name is no cell pin and is left to the repair"
+      continue
+    }
+    set driver [sta::sta_to_db_pin $pins]
+    set net [$driver getNet]
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        set box [$term getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+    }
+    set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $units}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $units}]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name eco_split_[incr split_count]
+    puts "eco: $name split at ([format %.1f $x], [format %.1f $y])"
+  }
+}
+
 # The routed wires load some port flops beyond what placement estimated
 # (339 fF on a chain's last flop, against 300 fF, in run part-r9). A level
 # whose new nets are long can ask for a wider capacitance margin, since
@@ -295,12 +344,12 @@ foreach net $kept_nets {
   $net setDoNotTouch 0
 }
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
-
 # A level can ask for a buf_4 on each buffer of buf_2 or less that drives a
 # macro input over a long net. The top's placement buffers reached IQ SRAM
 # data inputs over 460 to 520 um at 0.68 to 0.70 ns of slew against 0.595 ns
-# (runs top-r7, top-r9), which the repair left as they were.
+# (runs top-r7, top-r9), which the repair left as they were. This comes
+# ahead of the hold repair, since sizing after it took an IQ SRAM address
+# down to +0.026 ns of hold (run top-e4).
 if {[env_var_exists_and_non_empty ECO_MACRO_DRIVER_MIN_LENGTH]} {
   set min_length [expr {$::env(ECO_MACRO_DRIVER_MIN_LENGTH) * [$block getDbUnitsPerMicron]}]
   set strong_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -332,6 +381,8 @@ if {[env_var_exists_and_non_empty ECO_MACRO_DRIVER_MIN_LENGTH]} {
   puts "eco: $sized macro input drivers sized to buf_4"
 }
 
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+
 # Only new and resized cells are legalized. The others are locked, so the
 # router keeps their wires.
 set new_cells {}
@@ -354,7 +405,9 @@ detailed_placement -max_displacement {2000 2000}
 # (ECO_DIODE_BLOCKS), whose own wire up to its pin counts too. The top's nets
 # from the notch to the partitions broke the antenna rule once hold buffers
 # split them (26 nets, run top-r4), and the flow's antenna repair left guides
-# that the router refused there.
+# that the router refused there. A changed net with a port of the level takes
+# them too, since a hold cell some way from the pin sees the pin's own metal
+# (eleven sample-bus bits and scan_in[3], ratios up to 365, run top-v3).
 set diode_nets {}
 if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
   set min_length [expr {$::env(ECO_DIODE_MIN_LENGTH) * [$block getDbUnitsPerMicron]}]
@@ -372,7 +425,8 @@ if {[env_var_exists_and_non_empty ECO_DIODE_MIN_LENGTH]} {
         set from_block 1
       }
     }
-    if {$from_block || [net_span [concat [$net getITerms] [$net getBTerms]]] >= $min_length} {
+    set span [net_span [concat [$net getITerms] [$net getBTerms]]]
+    if {$from_block || [llength [$net getBTerms]] || $span >= $min_length} {
       dict set diode_nets $name $net
     }
   }
@@ -451,15 +505,16 @@ detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rule again, and so can the small
 # gate of a hold cell at the end of a port net (four sample-bus nets at the
-# top, run top-r7). The top takes these rounds since its inside corner is no
-# longer congested; on the congested top of run top-r4 the router refused
-# the guides of the repair (DRT-0352).
+# top, run top-r7). The repair routes its diodes with congestion allowed, as
+# the route above does. Without that, its guides on the top's congested
+# inside corner carried the congestion mark and the router refused them
+# (DRT-0352, runs top-v3 and top-e4).
 set antenna_rounds 3
 if {[env_var_exists_and_non_empty ECO_ANTENNA_ROUNDS]} {
   set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
 }
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

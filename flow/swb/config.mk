@@ -95,12 +95,15 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/post_place_repair.tcl
 # A 25% capacitance margin: at 10% the repair only resized, and at 40% it
 # buffered 667 nets of run top-r5 into 700 to 900 route violations. Macro
 # input drivers become buf_4, since IQ SRAM data inputs kept 0.68 ns of slew
-# (run top-r9).
+# (run top-r9). Two repeaters that drive about 770 um to the inside corner
+# read 0.31 pF once routed, where placement estimated 0.14 pF, so a net over
+# the limit in the extraction is split in two (run top-v3).
 export ECO_BUFFER_CHAIN_LIMIT = 4
 export ECO_DIODE_MIN_LENGTH = 200
 export ECO_DIODE_BLOCKS = swb_part
 export ECO_CAP_MARGIN = 25
 export ECO_MACRO_DRIVER_MIN_LENGTH = 300
+export ECO_SPLIT_OVER_CAP = 1
 # The route of the ECO's changed nets took the combiner's stage B sum from
 # -0.042 ns at the ECO's input to -0.209 ns, the net of its last xnor2_1
 # grown from 77 to 100 fF (run top-v1). Setup is repaired to 0.3 ns, with
