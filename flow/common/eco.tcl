@@ -348,8 +348,7 @@ foreach net $kept_nets {
 # macro input over a long net. The top's placement buffers reached IQ SRAM
 # data inputs over 460 to 520 um at 0.68 to 0.70 ns of slew against 0.595 ns
 # (runs top-r7, top-r9), which the repair left as they were. This comes
-# ahead of the hold repair, since sizing after it took an IQ SRAM address
-# down to +0.026 ns of hold (run top-e4).
+# ahead of the hold repair, so that the repair reads the final drivers.
 if {[env_var_exists_and_non_empty ECO_MACRO_DRIVER_MIN_LENGTH]} {
   set min_length [expr {$::env(ECO_MACRO_DRIVER_MIN_LENGTH) * [$block getDbUnitsPerMicron]}]
   set strong_master [[ord::get_db] findMaster sg13g2_buf_4]
