@@ -475,3 +475,13 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 
      - 
      - 5590502
+   * - top-e4
+     - swb, top-v3's ECO repeated, port-net diodes, capacitance split, antenna repair with congestion allowed
+     - ECO and its extraction
+     - 0.000
+     - 0
+     - +0.026
+     - 
+     - 
+     - 
+     - 7d1b37c
