@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, against the
-requirements and the plan alone, apart from its writing. Each
-finding below was shown with a concrete failing case, and each was fixed in
-the plan and the interface specification. No requirement was eased. The last
-column names the testbench run, assertion or timing report that fails on the
-fault.
+The plan went through two reviews before the RTL was written, each against
+the requirements and the plan alone. Each finding below gives a concrete
+failing case, and each was fixed in the plan and the specification
+(Interface). No requirement was eased. The last column names the
+testbench run, assertion or timing report that fails on the fault.
 
 First review
 ------------
@@ -21,14 +20,14 @@ First review
      - fix
      - covered by
    * - R1
-     - Two line registers per channel: at depth, with a line axis over a
+     - Two line registers per channel. At depth, with a line axis over a
        channel group, all four channels of a bank cross a word boundary on
-       the same pixel every 4 pixels; at least 2 cycles are lost every 4
-       pixels, 1,650 to 1,890 cycles a frame
+       the same pixel every 4 pixels, and at least 2 cycles are lost every
+       4 pixels (1,650 to 1,890 cycles a frame)
      - high
      - three line registers per channel, two words ahead
      - bench run conflict (32 lines at 0 degrees over the channel groups,
-       fails above 1,600 cycles)
+       fails above the frame bound of 1,522 cycles)
    * - R2
      - Answered ring frames were taken again by later nodes with hop 0, so
        one write reached several partitions
@@ -48,8 +47,8 @@ First review
      - medium
      - one scheduler register straight to every partition's input
        register, two cycles everywhere
-     - bench run spacing (intervals 517 and random spacing); timing of the
-       broadcast, +3.98 ns placed to partition 3 (run top-p3), +4.62 ns
+     - bench run spacing (intervals 517 and random spacing), and timing of
+       the broadcast, +3.98 ns placed to partition 3 (run top-p3), +4.62 ns
        routed with the sign-off extraction at the slow corner (run
        top-r10, ``make swb-final-timing``)
    * - R5
@@ -59,15 +58,15 @@ First review
      - read data registered under each IQ SRAM, three-entry skid buffer
      - timing of the IQ read path, +0.90 ns placed (run top-p3), +1.24 ns
        from the SRAM to the register under its pins routed (run top-r10,
-       ``make swb-final-timing``); bench run backpressure
+       ``make swb-final-timing``), and bench run backpressure
    * - R6
      - A registered ``scan_en`` at the partition boundary is itself a scan
        cell driving its own enable
      - high
      - ``scan_en`` is not registered
-     - scan shift simulation (``scripts/scan_shift.py``): the partition's
-       five chains and the top's 25 pass on the final netlists (runs
-       part-e5, top-r10)
+     - scan shift simulation (``scripts/scan_shift.py``), in which the
+       partition's five chains and the top's 25 pass on the final netlists
+       (runs part-e5, top-r10)
    * - R7
      - Resetting the handshake's held data corrupts an access in the other
        domain
@@ -104,17 +103,18 @@ Second review
        stalling differently could record different shots, and the combiner
        added different shots with matching markers
      - high
-     - the scheduler alone records or drops each shot, for all partitions;
-       a half is free once the combiner has taken the frame's last pixel
-       from all four
+     - the scheduler alone records or drops each shot, for all partitions,
+       and a half is free once the combiner has taken the frame's last
+       pixel from all four
      - bench runs drop and workload (every frame against the model)
    * - S2
      - Reserving a half at the shot dropped a shot whose window opened only
-       later; the 4-lane interval of 535 strobes let frames queue
+       later, and the 4-lane interval of 535 strobes let frames queue
      - medium
-     - the half is reserved when the window opens; minimum intervals of
-       512 strobes with 8 lanes and 557 with 4
-     - bench run drop; the interval derivation in the plan
+     - the half is reserved when the window opens, with minimum intervals
+       of 512 strobes with 8 lanes and 557 with 4
+     - bench run drop, and the interval derivation in the plan
+       (Implementation plan, Tracking interval)
    * - S3
      - After a dropped frame the reader could not tell which shot or angle
        a frame belonged to
@@ -128,7 +128,7 @@ Second review
        after reset
      - high
      - a busy node that sees its core domain in reset withdraws the
-       request and answers with an error; the minimum core reset covers
+       request and answers with an error, and the minimum core reset covers
        that withdrawal
      - bench run resets (each reset in each cycle of a ring handshake)
    * - S5
@@ -137,7 +137,7 @@ Second review
      - medium
      - setup and hold in both modes at both corners, at each level and in
        the flat timing across the hierarchy
-     - sign-off timing at both levels (runs part-e5, top-r10); the flat
+     - sign-off timing at both levels (runs part-e5, top-r10), and the flat
        timing script on those runs, hold +0.130 ns slow and +0.018 ns fast
 
 Architecture changes after the first synthesis
@@ -162,7 +162,7 @@ Architecture changes after the first synthesis
        8 lanes are needed for the 1,600-cycle frame bound.
      - high
      - the partition keeps its width and takes the height that 52%
-       utilization gives; the long arm grows by the same amount, and the
+       utilization gives, the long arm grows by the same amount, and the
        notch keeps its size above it, so the die grows in height
      - the floorplan check in CI (utilization), the sign-off goal on the
        partition's die area and the placement runs of both levels
@@ -172,15 +172,15 @@ Review of the combiner tree
 
 The combiner was changed from four FIFOs with one pop into a tree of three
 stages (Implementation plan, Combiner), after its sum missed setup on the
-routed top (run top-r5). The changed plan was reviewed before the RTL
-change against the requirements and the plan alone. The review worked the
-credit round trips, a partition stalled for 40 cycles and then another, a
-partner absent for 1,000 cycles, 300 random stall patterns, a dropped shot,
-a frame with no free IQ buffer, each reset in mid-frame and all 256
-combinations of the four partitions' markers through a cycle model built
-from the plan's text. No pixel was lost, duplicated or mispaired, and no
-FIFO overflowed or deadlocked. The findings were in the plan around the
-change, and each was fixed in the plan.
+routed top (run top-r5). The changed plan was checked before the RTL
+change, against the requirements and the plan alone, with a cycle model
+built from the plan's text. The cases were the credit round trips, a
+partition stalled for 40 cycles and then another, a partner absent for
+1,000 cycles, 300 random stall patterns, a dropped shot, a frame with no
+free IQ buffer, each reset in mid-frame and all 256 combinations of the
+four partitions' markers. No pixel was lost, duplicated or mispaired, and
+no FIFO overflowed or deadlocked. The findings below concern the text of
+the plan around the change, and each was fixed in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ change, and each was fixed in the plan.
      - bench runs workload and conflict (frame_cycles against the bound),
        bench run stall
    * - C2
-     - D was not stated, so the credits could not be checked; at D = 12 a
+     - D was not stated, so the credits could not be checked. At D = 12 a
        partition runs at 16/17 of a pixel a cycle
      - low
      - D of about 6 cycles stated, with the rules D + 5 <= 16 and at least
@@ -214,8 +214,8 @@ change, and each was fixed in the plan.
      - The bus from stage B to stage C was counted without its valid
      - low
      - 29 wires and the credit wire
-     - the strip's track count (Implementation plan, Inside corner); every
-       bench run
+     - the strip's track count (Implementation plan, Inside corner), and
+       every bench run
    * - C4
      - The frame-time figures and the frame start of about 30 cycles did
        not hold the combiner's added cycles

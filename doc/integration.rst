@@ -113,15 +113,14 @@ mean arrival at the registers that face the ports (sign-off of run
 top-r10). The Liberty views carry them in their port arcs.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
-active low. Each is asserted asynchronously, so it takes effect without a
-clock edge, and is released through a two-stage synchronizer in its own domain inside the
-macro, so the release needs no timing to the clock. A reset must stay low
-for at least four ``ring_clk`` periods and four ``clk`` periods, whichever
-is longer: 200 ns in functional mode and 160 ns in scan shift. The length
-counts periods of running clocks, because a ring node withdraws a request
-on ``ring_clk`` edges while its core domain is in reset, so both clocks must
-run during a reset. The specification (Interface, Resets) gives what each
-reset clears.
+active low. Each is asserted asynchronously and takes effect without a
+clock edge. It is released through a two-stage synchronizer in its own
+domain inside the macro, so the release needs no timing to the clock. A
+reset must stay low for at least four ``ring_clk`` periods and four ``clk``
+periods, whichever is longer (200 ns in functional mode and 160 ns in scan
+shift). Both clocks must run during a reset, because a ring node withdraws
+a waiting request on ``ring_clk`` edges while its core domain is in reset.
+The specification (Interface, Resets) gives what each reset clears.
 
 Port budgets
 ------------
@@ -184,7 +183,7 @@ synchronizers. ``scan_en`` drives the scan enables and the clock gates'
 test enables directly and is not registered, so the chip must drive it
 with a settled level before the first shift edge.
 
-There are 25 chains. Chain 5k+5 to 5k+9 belong to partition k and chains
+There are 25 chains. Chains 5k+5 to 5k+9 belong to partition k and chains
 0 to 4 to the top's own logic. Within each group of five, chains 0 to 3 of
 the group run on ``clk`` and chain 4 on ``ring_clk``.
 
@@ -273,20 +272,20 @@ layer over the L, TopMetal2 included, so no chip wire may cross it.
 Peak power is 300.4 mW, 250.4 mA a rail at 1.2 V, of which 272.4 mW lies
 in the four partitions and the two IQ SRAMs. The tap currents are the
 branch currents that leave each tap's square in the sign-off's static
-solution at peak power (run top-r10), as the IR and electromigration report
-gives them. Measured from ideal taps, the drops
-of the top and of a partition add to 0.78% on VDD and 0.65% on VSS at 1.25
-times peak power, against 2% a rail. Any drop of the chip's grid up to the
-taps adds to these. The IR and electromigration report gives the figures
-of each level and the current density on every layer.
+solution at peak power (run top-r10), as the IR drop and electromigration
+report gives them. Measured from ideal taps, the drops of the top and of a
+partition add to 0.78% on VDD and 0.65% on VSS at 1.25 times peak power,
+against 2% a rail. Any drop of the chip's grid up to the taps adds to
+these. The IR drop and electromigration report gives the figures of each
+level and the current density on every layer.
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels from the signed-off
 databases into ``build/handoff/``, and ``make check-views`` holds them to
-those databases. The top's views are the ones a chip
-integrator needs. The partition's serve a top rebuilt around it.
+those databases. The top's views are the ones a chip integrator needs. The
+partition's serve a top rebuilt around it.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +315,9 @@ integrator needs. The partition's serve a top rebuilt around it.
    * - ``swb_func.sdc``, ``swb_shift.sdc``
      - the constraints of each mode, as signed off
 
-Every Liberty view is written in a session of its own corner, because with
-several corners loaded the fast view took the slow corner's clock-to-output
-and hid hold misses. The views are written without a driving cell on the
+Every Liberty view is written in a session of its own corner. With several
+corners loaded, the fast view takes the slow corner's clock-to-output and
+hides hold misses. The views are written without a driving cell on the
 inputs, so the chip's own driver adds its delay. Their clock insertion
 includes the partitions' own trees. Every arc of the top's views lies
 within 1 ps of the timing of the routed database at its corner and mode, and
@@ -329,15 +328,15 @@ arcs of ``rst_n`` to ``ring_clk``.
 Checks left to the chip
 -----------------------
 
-The macro's sign-off ran the kit's DRC and LVS decks with these gaps. The
-top's DRC left out the kit's extra rules, which ran over two hours a deck
-on the top's GDS, and no density rule was checked at either level, so the
+The macro's sign-off ran the kit's DRC and LVS decks with the gaps below.
+The top's DRC left out the kit's extra rules, which ran over two hours a
+deck on the top's GDS. No density rule was checked at either level, and the
 macro holds no metal fill. The top's LVS compared the partitions and SRAMs
 as black boxes, each of which passed on its own (the partition with the
 SRAMs as black boxes). The chip's DRC must therefore run the extra rules
-and the density rules over the macro, with the chip's fill. A stricter
-reading of the kit's antenna deck, which the macro does not pass yet, is
-listed with its markers in the run records (top-a1, top-v2).
+and the density rules over the macro, with the chip's fill. The macro does
+not yet pass a stricter reading of the kit's antenna deck, whose markers
+are listed in run records top-a1 and top-v2.
 
 Integrator's part
 -----------------
@@ -345,13 +344,13 @@ Integrator's part
 The chip must:
 
 - fill the notch with the capture block and keep 1 um clear of its west
-  and south edges;
+  and south edges
 - drive ``smp_valid`` and ``smp_data`` within the 3.1 ns budget from the
-  capture block's registers, which sit beside the pins;
+  capture block's registers, which sit beside the pins
 - cover the twelve taps with its TopMetal2 grid and keep every wire off
-  the L;
-- hold ``test_mode`` and ``scan_en`` at 0 in functional mode;
-- give each reset its minimum length with the clocks running;
+  the L
+- hold ``test_mode`` and ``scan_en`` at 0 in functional mode
+- give each reset its minimum length with the clocks running
 - bring the 25 scan chains, ``scan_en`` and ``test_mode`` to its tester
-  interface;
-- run the kit's extra rules and density rules over the macro with its fill.
+  interface
+- run the kit's extra rules and density rules over the macro with its fill

@@ -13,8 +13,8 @@ Conventions
 A cycle is one period of ``clk`` unless ``ring_clk`` is named. A signal is
 "in cycle t" when it is sampled by the rising edge that ends cycle t. All
 numbers are two's complement where signed. ``>>>`` is an arithmetic shift
-right (floor division by a power of two). Widths in the formulas are exact;
-a value that leaves its width wraps modulo two to that width.
+right (floor division by a power of two). Widths in the formulas are exact,
+and a value that leaves its width of w bits wraps modulo 2\ :sup:`w`.
 
 Top-level ports
 ---------------
@@ -85,7 +85,8 @@ Top-level ports
      - bypasses the reset synchronizers, 0 in functional mode
    * - ``scan_in[24:0]``
      - in
-     - scan chain inputs; bits 4:0 belong to the top, bits 5k+9 to 5k+5 to partition k
+     - scan chain inputs, bits 4:0 for the top and bits 5k+9 to 5k+5 for
+       partition k
    * - ``scan_out[24:0]``
      - out
      - scan chain outputs, numbered as ``scan_in``
@@ -164,12 +165,13 @@ the logic leaves reset on the second rising edge after the port rises. With
    * - ``rst_n``
      - scheduler, all registers of the register map, both frame buffers'
        state, line registers, delay generators, FIFOs, credits, IQ buffer
-       state, read-out; the core side of each ring handshake
-     - SRAM contents; the ring domain; the held read data of each ring node
+       state, read-out and the core side of each ring handshake
+     - SRAM contents, the ring domain and the held read data of each ring
+       node
    * - ``ring_rst_n``
      - every ring stage and the ring side of each handshake (request and
        its control)
-     - the core domain and every register of the register map; the held
+     - the core domain, every register of the register map and the held
        address, write data and write flag of each ring node
 
 The minimum length of each reset is four periods of ``ring_clk`` and four
@@ -278,7 +280,7 @@ Each node treats an incoming frame as follows.
    * - incoming frame
      - outgoing frame
    * - valid, not done, hop 0, node idle and its core domain out of reset
-     - an empty slot; the node takes the request
+     - an empty slot, and the node takes the request
    * - valid, not done, hop 0, node busy or its core domain in reset
      - the same frame with ``done`` and ``error`` set
    * - valid, not done, hop not 0
@@ -301,21 +303,21 @@ has returned to idle.
 Because every node after the answering one increments ``hop``, a done frame
 at ``ring_out`` was answered by node 4 - ``hop``. A request whose ``hop`` was
 5 or more when it entered leaves ``ring_out`` with ``valid`` set, ``done``
-clear and ``hop`` reduced by 5: no node answered it.
+clear and ``hop`` reduced by 5, because no node answered it.
 
 If the core domain of a busy node is reset before the node has seen the
 acknowledge, the node withdraws its request and answers with ``done`` and
 ``error`` set, ``data`` equal to the request's data. A write answered with an
 error may or may not have been performed, but is never performed twice. A
-ring reset discards every frame in the ring, including waiting answers; an
+ring reset discards every frame in the ring, including waiting answers. An
 access that a node had already passed to its core domain may then be
 performed without an answer.
 
-Frames may enter back to back. The order in which answers leave is free: an
-answer waits for an empty slot at its own node, so answers from different
-nodes can leave in any order, and a driver matches them by ``hop`` and
-``address``. Two requests to one node are never both taken while the node is
-busy: the second is answered at once with an error.
+Frames may enter back to back. The order in which answers leave is not
+fixed. An answer waits for an empty slot at its own node, so answers from
+different nodes can leave in any order, and a driver matches them by
+``hop`` and ``address``. A busy node takes no second request and answers it
+at once with an error.
 
 Registers of the top (hop 0)
 ----------------------------
@@ -323,7 +325,7 @@ Registers of the top (hop 0)
 Registers are 32 bits wide. Unused bits read 0 and writes to them are
 ignored. Reads of unmapped addresses return 0 and writes to them are
 ignored. "RO" registers ignore writes. Control registers may be written only
-while the scheduler is stopped; a write while it runs takes effect at once
+while the scheduler is stopped. A write while it runs takes effect at once
 and leaves the sequence in progress undefined.
 
 .. list-table::
@@ -341,7 +343,7 @@ and leaves the sequence in progress undefined.
    * - 0x001
      - ``CTRL``
      - 0
-     - write 1 to bit 0 to start the sequence, 1 to bit 1 to stop it; reads 0
+     - write 1 to bit 0 to start the sequence, 1 to bit 1 to stop it, reads 0
    * - 0x002
      - ``STATUS``
      - 0
@@ -434,7 +436,7 @@ may be written only while ``STATUS`` shows the partition idle.
      - ``LINES``
      - 0
      - F
-     - bits 1:0; 0 gives L = 8 lines of 128 pixels, 1 gives 16 of 64,
+     - bits 1:0, where 0 gives L = 8 lines of 128 pixels, 1 gives 16 of 64,
        2 or 3 give 32 of 32
    * - 0x002
      - ``A0``
@@ -503,7 +505,8 @@ may be written only while ``STATUS`` shows the partition idle.
      - 0
      - 
      - RO, cycles in which a pixel of a line could not issue for want of
-       sample data, saturating at 2\ :sup:`32` - 1; cleared at each frame start
+       sample data, saturating at 2\ :sup:`32` - 1 and cleared at each
+       frame start
 
 Here a = 0 to 3 is the angle index and c = 0 to 7 the channel of the
 partition.
@@ -518,18 +521,20 @@ The scheduler counts strobes S from the start command. At each strobe, in
 this order:
 
 1. While pushes remain (p < PUSH_COUNT) and S >= PUSH_START[p], push p is on
-   this strobe: ``tx_trig``, ``tx_push`` high, ``tx_sel`` = PUSH_FOCUS[p];
-   the push ends on strobe S + PUSH_LENGTH[p]; p advances. At most one push
-   starts on a strobe.
+   this strobe, with ``tx_trig`` and ``tx_push`` high and ``tx_sel`` =
+   PUSH_FOCUS[p]. The push ends on strobe S + PUSH_LENGTH[p], and p
+   advances. At most one push starts on a strobe.
 2. Once every push has started, while tracking shots remain (n <
    TRACK_COUNT) and S >= TRACK_START + n x TRACK_INTERVAL, tracking shot n
-   is on this strobe, unless a push started on it: ``tx_trig``,
-   ``tx_sel`` = n mod ANGLE_COUNT. Its window opens ACQ_DELAY strobes later.
-   If the window of an earlier shot had not yet been decided, that earlier
-   shot is dropped and counted in ``SHOT_DROP``.
+   is on this strobe, unless a push started on it. The shot gives
+   ``tx_trig`` with ``tx_sel`` = n mod ANGLE_COUNT. Its window opens
+   ACQ_DELAY strobes later. If the window of an earlier shot had not yet
+   been decided, that earlier shot is dropped and counted in
+   ``SHOT_DROP``.
 3. On strobe S = T + ACQ_DELAY - 1 of a shot on strobe T, the window is
-   decided: the shot is recorded if no window is recording and fewer than
-   two frame buffer halves are in use; otherwise it is dropped and counted.
+   decided. The shot is recorded if no window is recording and fewer than
+   two frame buffer halves are in use, and otherwise it is dropped and
+   counted.
    A window is recording at strobe S while some of its 512 strobes come
    after S, so a decision on the last strobe of a window sees it ended.
    A recorded shot sends ``acq_start`` to all partitions with the angle, and
@@ -537,11 +542,11 @@ this order:
 4. A half is free again once the combiner has taken the last pixel of that
    frame from all four partitions.
 
-A stop command ends the sequence: no later push or shot starts. A shot
+A stop command ends the sequence, and no later push or shot starts. A shot
 already on whose window is not yet decided is still decided, and a window
 already recording is recorded and beamformed. Where pushes overlap,
 ``tx_push`` stays high until the later one ends. The start command clears
-the strobe count, the push and shot indices and the four counters; it keeps
+the strobe count, the push and shot indices and the four counters. It keeps
 the halves in use and a recording in progress. If bits 0 and 1 of ``CTRL``
 are written together, the start wins.
 
@@ -560,7 +565,7 @@ Capture
 Partition halves are used alternately, starting with half A after reset.
 Strobe s of a window (s = 0 to 511) is stored for each channel as sample s,
 in word s div 4 of that channel, bits 14(s mod 4)+13 to 14(s mod 4). Bank
-2h+g holds half h of channel group g (channels 4g to 4g+3); address bits 8:7
+2h+g holds half h of channel group g (channels 4g to 4g+3). Address bits 8:7
 are the channel within the group and bits 6:0 the word. Bits 63:56 are 0.
 
 Beamforming
@@ -588,9 +593,9 @@ are defined on a pair (R, E) with E = R\ :sup:`2` - D for some D:
 * Fit_s(R, E) for s = 8 or 1: among the candidates R + s.m for m = -8 to 8,
   with error E + 2smR + s\ :sup:`2`\ m\ :sup:`2`, the result is the smallest
   candidate whose error is 0 or more. If E < 0 only m = 1 to 8 are
-  candidates and (R + 8s) with its error is the result when none qualifies. If E >= 0 only
-  m = -8 to 0 are candidates, and m = 0 always qualifies. A candidate
-  below 0 never qualifies.
+  candidates, and (R + 8s) with its error is the result when none
+  qualifies. If E >= 0 only m = -8 to 0 are candidates, and m = 0 always
+  qualifies. A candidate below 0 never qualifies.
 
 All arithmetic in these functions is 24-bit for E and 14-bit for R. Then:
 
@@ -605,7 +610,7 @@ When RL and EL are exact (EL = RL\ :sup:`2` - D, D > 0) and D grows by A from
 pixel to pixel, R is the smallest integer with R\ :sup:`2` >= D, that is the
 ceiling of sqrt(D). This holds while D grows by at most 16R + 64 from one
 pixel to the next (8 steps a pixel) and RL moves by at most 71 from one line
-to the next; the geometry limits below keep inside both.
+to the next. The geometry limits below keep inside both.
 
 Delay and samples. The delay of channel c for a pixel is
 tau = (T >>> 4) + R, 17 bits signed, in 1/16 sample. Its sample index is
@@ -655,16 +660,17 @@ Where requests meet
      - outcome
    * - two or more channels of a group want a word of the same bank
      - one grant a cycle, to the channel holding the fewest words (held or
-       already granted), ties to the lower channel; the pixel waits and the
+       already granted), ties to the lower channel. The pixel waits and the
        result is unchanged
    * - capture write and beamforming read on one bank
-     - cannot happen: the filling half and the read half are different banks
+     - cannot happen, since the filling half and the read half are
+       different banks
    * - a shot while a window records, or with both halves in use
      - not recorded, counted in ``SHOT_DROP``, ``tx_trig`` still given
    * - a frame with no free IQ buffer
      - dropped whole, counted in ``FRAME_DROP``
    * - read-out held off by ``rd_ready``
-     - frames wait in the IQ buffers; later frames drop as above
+     - frames wait in the IQ buffers, and later frames drop as above
    * - a ring frame for a busy node
      - answered at once with ``error``
    * - a ring frame for a node in core reset
@@ -672,14 +678,14 @@ Where requests meet
    * - a ring frame for an absent hop
      - leaves ``ring_out`` not done, ``hop`` reduced by 5
    * - a partition's combiner FIFO full
-     - cannot happen: the partition sends only against credits
+     - cannot happen, since the partition sends only against credits
 
 Geometry limits
 ~~~~~~~~~~~~~~~
 
 The host computes the geometry registers from element positions, line
 positions, the pixel step and the steering angle. The hardware result is
-defined for any register values by the formulas above; it equals the
+defined for any register values by the formulas above. It equals the
 ceiling of the square root while:
 
 * D > 0 at every pixel, and R stays below 2\ :sup:`14`;
@@ -694,5 +700,5 @@ Under these, a channel's delay grows by at most one sample from one pixel to
 the next, as the fetch unit requires. Outside them the result still follows
 the formulas while no channel's delay decreases within a line. A delay that
 decreases within a line, which only a wrap of R or T can cause, is not
-supported: the partition then waits for a word it has already passed, and
+supported. The partition then waits for a word it has already passed, and
 only a core reset ends the frame.

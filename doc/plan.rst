@@ -11,8 +11,8 @@ units that schedule shots, combine the partitions' partial sums, demodulate
 and buffer the IQ frames and send them out. A register ring on its own clock
 runs through the top and every partition.
 
-The ports, registers and the bit-exact function are specified in the
-interface specification.
+The ports, registers and the bit-exact function are given in the
+specification (Interface).
 
 Data flow
 ---------
@@ -199,23 +199,24 @@ D is the partition's latency from the issue of a pixel to its
 two lane registers, the adder tree and its output register). The 16 credits
 of a partition hold one pixel a cycle while D + 5 <= 16, and the credits of
 a pair stage while they are at least 7. A partition spends a credit at
-issue. The pixel takes D cycles to the
-partition's output register, one to the stage's input register and one
-into the FIFO, where it is popped in the same cycle if its partner is there.
+issue. The pixel takes D cycles to the partition's output register, one
+to the stage's input register and one into the FIFO, where it is popped in
+the same cycle if its partner is there.
 The stage's credit register then pulses in the next cycle, the partition's
 credit input register one cycle later, and the count is back one cycle
 after that. Both streams of a stage come from partitions of the same
 latency over hops of about 855 um, so neither waits for the other in steady
 state, and the round trip equals the first combiner's. The partitions'
 credits and 16-entry FIFOs are therefore those of the first combiner, and
-the partitions are not changed. Between stages the round trip is the
-sending stage's pop, its head and sum registers, stage C's input register
-and FIFO with its pop, its credit register and the sender's credit input
-register, seven cycles, so eight credits keep both pair stages at one pixel
-a cycle. A chain of stages along the strip was rejected because each
-partition nearer the corner would hold its pixels, and its credits, until
-the chain's sum from the east arrived: with four cycles a stage, partition
-0's round trip grows by eight cycles, beyond its 16 credits.
+the partitions are not changed. Between stages the round trip takes seven
+cycles. These are the sending stage's pop, its head and sum registers,
+stage C's input register and FIFO with its pop, its credit register and the
+sender's credit input register. Eight credits therefore keep both pair
+stages at one pixel a cycle. A chain of stages along the strip would not
+keep that rate, because each partition nearer the corner would hold its
+pixels, and its credits, until the chain's sum from the east arrived. With
+four cycles a stage, partition 0's round trip would grow by eight cycles,
+beyond its 16 credits.
 
 The hop from stage B to stage C is a registered bus of 29 wires (valid, 25
 bits of sum, two markers and the flag) across about 3.4 mm of the strip,
@@ -229,15 +230,14 @@ budget allows (Timing budgets).
 With no stall a pixel reaches the output registers 9 cycles after its
 ``ps_valid``: stage A or B takes four (input register, FIFO, head register,
 sum register), stage C four more and the output register one. The first
-combiner took 5, so the frame time grows by 4 cycles. The frame's last
-pixel leaves stage C only once stages A and B have taken it from all four
-partitions, so the half is freed by the output register's frame end, as
-before. A stalled partition
-stops its pair stage. The other partition of the pair then fills its FIFO
-and runs out of credits, and stage C stops popping, so the other pair
-stage runs out of stage C's credits and its partitions stop in turn. No
-stage pops unless both FIFOs hold the same pixel's entries, because each
-partition sends its pixels in order and every stream is a FIFO. A shot
+combiner took 5, so the frame time grows by 4 cycles. The frame's last pixel
+leaves stage C only once stages A and B have taken it from all four
+partitions, so the half is freed by the output register's frame end. A
+stalled partition stops its pair stage. The other partition of the pair then
+fills its FIFO and runs out of credits, and stage C stops popping, so the
+other pair stage runs out of stage C's credits and its partitions stop in
+turn. No stage pops unless both FIFOs hold the same pixel's entries, because
+each partition sends its pixels in order and every stream is a FIFO. A shot
 that is not recorded sends no pixel from any partition, so no stage sees a
 frame from only some partitions. A core reset clears the pointers, counts,
 credits and valid flags of every stage together with the partitions, which
@@ -280,15 +280,16 @@ would not bring the partition near the plan either. The excess is in the
 flip-flops that the architecture itself sets (three line registers a
 channel, the delay generators' state and line copies, the geometry
 registers), each a scan flip-flop of 63.5 um2, and in the eight delay
-generators with eight parallel candidates each. No function was removed, and
-the outline follows the area instead (Partition outline).
+generators with eight parallel candidates each. No function was removed,
+and the outline follows the area instead (Partition outline).
 
 The partition's planned size is therefore 108,000 cells, twice the 54,000
 that it synthesizes to with 8 lanes (53,556 logic cells as the sign-off
 command counts them, 61,002 cells with buffers and ties, in run part-e5),
 in the same proportion as the first ceiling of 34,000 to the
-first estimate of 17,000, which is kept here unchanged. The
-difference is the flip-flops and candidates above (design review, A1).
+first estimate of 17,000, which is kept here unchanged. The difference is
+the flip-flops and candidates above (Design review, Architecture changes
+after the first synthesis, finding A1).
 
 Clocks, resets and modes
 ------------------------
@@ -310,12 +311,12 @@ Clocks, resets and modes
      - 260 ps, 50 ps
 
 The two clocks are asynchronous in every mode. The only crossings are the
-ring handshakes (request, acknowledge and the core-reset status through
-two-stage synchronizers, with the address, data, write flag and read data
-held stable while they are sampled) and the reset synchronizers. In the
-constraints the ring crossings keep a bound by ``set_max_delay
--ignore_clock_latency`` of one functional ``clk`` period (8.695 ns) in every
-mode, and the reset inputs one ``clk`` period of the mode (8.695 ns, or
+ring handshakes and the reset synchronizers. In a handshake the request,
+the acknowledge and the core-reset status pass two-stage synchronizers,
+and the address, data, write flag and read data are held stable while they
+are sampled. The constraints bound the ring crossings by ``set_max_delay
+-ignore_clock_latency`` to one functional ``clk`` period (8.695 ns) in every
+mode, and the reset inputs to one ``clk`` period of the mode (8.695 ns, or
 40 ns in scan shift). Their hold checks are removed, and no clock group
 hides a path.
 
@@ -326,9 +327,9 @@ release within one cycle of each other, because their synchronizers see the
 same port. The minimum length of each reset is four ``ring_clk`` periods and
 four ``clk`` periods, whichever is longer. This covers the two synchronizer
 stages of each domain and the ring node's withdrawal of a request that was
-waiting on a core domain in reset: the node sees the core reset after at
-most three ring cycles, lowers its request, and the core side, held in
-reset, then leaves reset with the request already low. A ring reset of four
+waiting on a core domain in reset. The node sees the core reset after at
+most three ring cycles and lowers its request, so the core side, held in
+reset, leaves reset with the request already low. A ring reset of four
 ring periods is long enough for the core side to see its request fall
 (three core cycles) and drop its acknowledge.
 
@@ -374,9 +375,9 @@ the strip to the die's centre, at most 425 um between buffers. From there a
 balanced binary tree of two levels reaches the four partitions' centres,
 where each leaf drives its partition's clock pin and a tap for the strip
 registers above that partition. Each stage of the combiner hangs whole on
-one tree, so that no short path inside a stage runs between two taps'
-trees: on the tap nearest its mean position if most of its registers lie
-in the strip, and on the register root otherwise. In run top-r10 stage B
+one tree, so that no short path inside a stage runs between two taps' trees.
+A stage hangs on the tap nearest its mean position if most of its registers
+lie in the strip, and on the register root otherwise. In run top-r10 stage B
 hangs on the tap of partition 2. Stages A and C hang on the register root,
 because the placer drew most of their registers into the short arm, away
 from the places that the floorplan gives them. The top's other sinks
@@ -384,19 +385,18 @@ from the places that the floorplan gives them. The top's other sinks
 buffer, read-out and the lockup latches) hang on one root beside the tree's
 root, and the tree builder builds the trees below that root, below the four
 taps and below every clock gate. The IQ SRAMs are placed on the tree as the
-banks are in the partition. ``ring_clk`` is left
-to the tree builder at both levels, since it has a 50 ns period and carries
-only the ring.
+banks are in the partition. ``ring_clk`` is left to the tree builder at both
+levels, since it has a 50 ns period and carries only the ring.
 
 A partition's registers are clocked at its pin's arrival plus the insertion
 delay of its timing view (2.05 ns at the slow corner, the mean of the
 shortest and longest tree path in the view of the routed partition of run
-part-e5). Once the trees are built, the
-flow adds buffers ahead of the early side until the mean arrival of the
-top's registers outside the strip equals the mean of the partitions', and
-the mean of each strip tap equals its partition's, each within half a
-buffer. The trees are balanced at the slow corner only. The fast corner
-follows because both sides are buffer chains of the same cell.
+part-e5). Once the trees are built, the flow adds buffers ahead of the early
+side until the mean arrival of the top's registers outside the strip equals
+the mean of the partitions', and the mean of each strip tap equals its
+partition's, each within half a buffer. The trees are balanced at the slow
+corner only. The fast corner follows because both sides are buffer chains of
+the same cell.
 
 Floorplan
 ---------
@@ -406,9 +406,10 @@ fills the notch at the upper right, 5,110 by 610 um, which is kept free on
 every layer by placement and routing blockages. The hand-off LEF marks the
 L with an OVERLAP shape. The partitions set the height of the long arm below
 the notch, so the die is 6,840 um wide and H + 730 um tall for a partition
-height H: 2,412.1 um with the outline of 1,682.1 um derived below. The first plan
-had partitions 960 um tall and a die of 6,840 by 1,690 um. The partition
-outgrew it at the first synthesis (design review, A1), and the notch kept its
+height H, which gives 2,412.1 um with the outline of 1,682.1 um derived
+below. The first plan had partitions 960 um tall and a die of 6,840 by
+1,690 um. The partition outgrew it at the first synthesis (Design review,
+Architecture changes after the first synthesis), and the notch kept its
 size.
 
 The long arm holds the four partitions unmirrored at y 20 and x 20, 1,730,
@@ -528,22 +529,22 @@ notch. The nets that cross the strip there are counted below.
      - 147
 
 The strip's horizontal layers are Metal3 and Metal5, each with 238 tracks in
-100 um at the 0.42 um pitch. The top's grid uses Metal1 rails and TopMetal1
-and TopMetal2 straps, so both stay free for signals, and global route keeps
-half of Metal3 and 90% of Metal5 for itself: 333 tracks across the strip.
-The 147 nets take 44% of them. The 112 sample bits of channels 0 to 7 join
-at the corner, since their pins stand on the notch's west edge from 6.5 um
-above its foot, and run west to partition 0's gap over the strip and the
-foot of the short arm, which brings the corner to 259 of 333 tracks in the
-strip alone. The first combiner put 84 partial-sum and credit wires through
-this cut and its four FIFOs around it, and global route left 155 edges over
-capacity there (run top-r5). With the tree the strip keeps its height of 100
-um. The flow lets global route finish with congestion, so that its map can
-be read, and a run goes on to the detailed route only with no edge over
-capacity in its record. A strip of 150 um, with the die 50 um taller and the
-taps moved with it, was the fallback. It was not needed, since every run
-with the tree routed globally with no edge over capacity (runs top-t1 and
-top-r6 to top-r10).
+100 um at the 0.42 um pitch. The top's grid in the strip uses Metal1 rails
+and TopMetal1 and TopMetal2 straps, so both layers stay free for signals.
+Global route may use half of the Metal3 tracks and 90% of the Metal5 tracks,
+333 tracks across the strip, and the 147 nets take 44% of them. The 112
+sample bits of channels 0 to 7 join at the corner, since their pins stand on
+the notch's west edge from 6.5 um above its foot, and run west to partition
+0's gap over the strip and the foot of the short arm, which brings the
+corner to 259 of 333 tracks in the strip alone. The first combiner put 84
+partial-sum and credit wires through this cut and its four FIFOs around it,
+and global route left 155 edges over capacity there (run top-r5). With the
+tree the strip keeps its height of 100 um. The flow lets global route finish
+with congestion, so that its map can be read, and a run goes on to the
+detailed route only with no edge over capacity in its record. The fallback
+is a strip of 150 um, with the die 50 um taller and the taps moved with it.
+It is not used, because every run with the tree routed globally with no edge
+over capacity (runs top-t1 and top-r6 to top-r10).
 
 Timing budgets
 --------------
@@ -562,7 +563,7 @@ uncertainty.
    * - sample bus
      - input 5.0 ns
      - 3.1 ns outside the top, then up to 1.9 ns of buffered wire from the
-       notch edge to the partition's gap pins; the input register sits at
+       notch edge to the partition's gap pins, with the input register at
        the pin
    * - acquisition broadcast
      - input 6.0 ns
@@ -583,18 +584,18 @@ uncertainty.
      - 20 ns in and out, shift mode
      - half the shift period
 
-Inside the levels, the paths named in the review are these. The IQ read data
-is registered under each IQ SRAM's pins, leaving about 1.5 ns after the
-6.77 ns clock-to-output with OCV, and the read-out's skid buffer covers the two
-cycles of latency. The bank read data is registered the same way. The
+The critical paths inside the levels are the following. The IQ read data is
+registered under each IQ SRAM's pins, leaving about 1.5 ns after the
+6.77 ns clock-to-output with OCV, and the read-out's skid buffer covers the
+two cycles of latency. The bank read data is registered the same way. The
 first combiner's four FIFOs were drawn by the placer each toward its
 partition, so its pop and sum crossed up to 4 mm and missed setup by
 0.495 ns even when split over two cycles (run top-r5). Each stage of the
 combiner tree pops, registers and adds only two heads that lie together
 (see Combiner), and the one long hop, from stage B to stage C, is a
-register-to-register path of wire. The fetch
-loop has about 3.5 ns of slack in the plan. The delay generator's loop
-closes in about 4 ns with parallel candidates.
+register-to-register path of wire. The fetch loop has about 3.5 ns of slack
+in the plan. The delay generator's loop closes in about 4 ns with parallel
+candidates.
 
 At the fast corner the bank pins need 0.3 to 0.4 ns of hold, which delay
 cells give on about 300 pins a partition, on paths with 4 ns or more of setup
@@ -602,36 +603,38 @@ slack.
 
 The flow repairs timing on placement parasitics, which read the partition's
 setup 0.28 ns better than the extracted layout at the slow corner (run
-part-r11). The last misses of the routed partition are mended by the ECO
+part-r11). The last misses of the routed partition are repaired by the ECO
 stage (``make swb_part-eco``, ``flow/common/eco.tcl``) on its routed
-database. It extracts the layout with each corner's capacitance, as
-sign-off does, buffers the ports that meet logic directly, repairs slew,
-capacitance and fanout with a 10% margin (20% on slew in the partition),
-then setup and hold (0.06 ns). Setup is repaired wherever the extracted
-layout reads less than 0.25 ns in the partition, since the rerouted nets
-take back part of the repair. Runs of more than four new buffers that the
-setup repair strings together are taken out and the path is repaired again
-by sizing alone. Only the new and resized cells are legalized, only their
-nets are routed again, and up to three rounds of antenna repair follow,
-routed with congestion allowed as the ECO's own route is.
+database. The ECO extracts the layout at each corner. The slow corner takes
+the capacitance times 1.12, as sign-off does, but the fast corner takes
+0.786 times nominal where sign-off takes 0.88, so the ECO reads hold there
+about 20 ps worse than sign-off (run part-e5). The ECO then buffers the
+ports that meet logic directly and repairs slew, capacitance and fanout with
+a 10% margin (20% on slew in the partition). Setup and hold follow, hold
+with a margin of 0.06 ns. Setup is repaired wherever the extracted layout
+reads less than 0.25 ns in the partition, since the rerouted nets take back
+part of the repair. Runs of more than four new buffers that the setup repair
+strings together are taken out and the path is repaired again by sizing
+alone. Only the new and resized cells are legalized, only their nets are
+routed again, and up to three rounds of antenna repair follow, routed with
+congestion allowed as the ECO's own route is.
 
-The top's ECO differs in six settings. Its new nets are long, so it
-repairs capacitance with a 25% margin, and setup to 0.3 ns, with the nets
-on the partitions' pins held out of the setup repair. A cell that drives a
-path short of that margin at more than 0.6 ns of slew gets a ``buf_4``
-beside it, since the coupling of the rerouted nets beside such a net adds
-to its delay after the repair. It sizes a ``buf_1`` or ``buf_2`` that
-drives an SRAM input on a net spanning 300 um or more up to ``buf_4``,
+The top's ECO settings differ from the partition's as follows. Its new nets
+are long, so it repairs capacitance with a 25% margin, and setup to 0.3 ns,
+with the nets on the partitions' pins held out of the setup repair. A cell
+that drives a path short of that margin at more than 0.6 ns of slew gets a
+``buf_4`` beside it, since the coupling of the rerouted nets beside such a
+net adds to its delay after the repair. It sizes a ``buf_1`` or ``buf_2``
+that drives an SRAM input on a net spanning 300 um or more up to ``buf_4``,
 ahead of the hold repair. It puts a diode beside the inputs of each changed
-net spanning 200 um or more, driven by a partition or holding a top port,
-as long as the net keeps within the fanout limit of eight loads with its
-diodes. A net that the extracted layout reads over its driver's
-capacitance limit gets a ``buf_8`` halfway along it, since the capacitance
-repair reads placement estimates on the nets that it visits. Long nets are
-buffered earlier, at
-placement with a 60% capacitance margin, because the ECO's repair of
-routed nets proved fragile (``EST-0104`` once its database had been edited
-directly, run top-r8).
+net spanning 200 um or more, driven by a partition or holding a top port, as
+long as the net keeps within the fanout limit of eight loads with its
+diodes. A net that the extracted layout reads over its driver's capacitance
+limit gets a ``buf_8`` halfway along it, since the capacitance repair reads
+placement estimates on the nets that it visits. Long nets are buffered
+earlier, at placement with a 60% capacitance margin, because the ECO's
+repair of routed nets proved fragile (``EST-0104`` once its database had
+been edited directly, run top-r8).
 
 Both levels put antenna diodes in before global routing, because neither
 abstract carries antenna values for a partition's pins. The partition puts
@@ -646,9 +649,10 @@ There is one supply, VDD and VSS, with VDDARRAY joined to VDD. It enters at
 six TopMetal2 taps on each rail, at the L's five outer corners and its
 inside corner, which are the sign-off sources. The top's TopMetal2 straps
 run east to west over the whole L and drop onto the partitions' TopMetal1
-straps. In its own areas the top adds TopMetal1 spreaders and Metal5. A
-partition's grid is Metal1 rails, Metal5 straps running east to west over
-the logic and over both SRAM strips (reaching the SRAMs' Metal4 supply
+straps. In its own areas the top adds TopMetal1 spreaders, and Metal5
+straps over the IQ SRAMs. A partition's grid is Metal1 rails, narrow Metal4
+straps that tie the rails to Metal5, Metal5 straps running east to west
+over the logic and over both SRAM strips (reaching the SRAMs' Metal4 supply
 pins), and TopMetal1 straps running north to south, which are its supply
 pins.
 
@@ -658,7 +662,7 @@ RF with every SRAM charged one access each cycle. The static IR drop limit of
 because their drops add: 1% a level at 1.25 times peak, 0.8% at peak
 (9.6 mV of 1.2 V). Current density on every power strap and via must stay
 under 70% of the technology's DC limit at 1.25 times peak power. The top's
-share is tight: a sheet model of the L fed at the six taps gives 5 to 14 mV
+share is tight. A sheet model of the L fed at the six taps gives 5 to 14 mV
 against 12 mV at 1.25 times peak, so TopMetal2 needs high coverage and wide
 metal at each tap.
 
@@ -693,7 +697,7 @@ top-g1 to top-g4), gave:
 The staggered taps on three straps are built. The wider spreaders gained
 0.2 mV more and are left out, because their via stacks would block the
 strip's Metal2 to Metal5 tracks. Sign-off's own figure for the routed top is
-in the run record.
+given in IR drop and electromigration.
 
 Budgets
 -------

@@ -7,7 +7,7 @@ recorded RF and the register settings, by the formulas of the interface
 specification. A self-checking testbench (``tb/swb_tb.sv``) drives the top
 level through its ports only, configures it through the register ring and
 compares every read-out word with the model's frames. The model writes the
-expected data of each run into ``tests/cases/``; ``tests/gen_cases.py``
+expected data of each run into ``tests/cases/``, and ``tests/gen_cases.py``
 regenerates all of it.
 
 RF stimulus
@@ -81,9 +81,9 @@ of the shot's last recorded strobe.
 order of ``frames.hex``.
 
 A frame arriving at the read-out is matched to its expected frame by
-``rd_shot``, so frames dropped at the IQ buffers are simply absent; each
+``rd_shot``, so frames dropped at the IQ buffers are simply absent. Each
 frame that does arrive must equal its expected frame word for word, and
-frames arrive in increasing shot order.
+frames must arrive in increasing shot order.
 
 The drop run and the limits run each read a second set of files, from
 ``tests/cases/drop/halves/`` and ``tests/cases/limits/steep/``, which they
@@ -97,10 +97,11 @@ in Verilator. Each has a watchdog that prints ``BENCH FAIL`` if it does not
 end in time.
 
 The runs that measure the frame time fail above the frame bound. With 8
-lanes it is the plan's frame time of 1,024 + 10L + 40 cycles with a tenth
-added for the start of the read-out, which ``frame_cycles`` includes, and
-for the rounding of the estimate: 1,346 cycles with 16 lines and 1,522 with
-32. With 4 lanes it is 3,200 cycles. A fetch unit that spends bank cycles on
+lanes the bound is the frame time of 1,024 + 10L + 40 cycles
+(Implementation plan, Frame time) with a tenth added for the start of the
+read-out, which ``frame_cycles`` includes, and for the rounding of the
+estimate. This gives 1,346 cycles with 16 lines and 1,522 with 32. With 4
+lanes the bound is 3,200 cycles. A fetch unit that spends bank cycles on
 words that no pixel needs is seen only through this bound.
 
 In the stall run one partition waits on its banks far longer than the line
@@ -112,8 +113,8 @@ shows through this bound.
 
 Every model run ends, once the design is idle, by reading ``WAIT_COUNT`` of
 each partition twice, 40 ring cycles apart. No pixel is due in an idle
-partition, so the two values must be equal. The check is sharp only when the
-pixel after the last one of a frame needs a word that no channel has
+partition, so the two values must be equal. The check can fail only when
+the pixel after the last one of a frame needs a word that no channel has
 fetched, which the steep case of the limits run provides.
 
 .. list-table::
@@ -124,12 +125,12 @@ fetched, which the steep case of the limits run provides.
      - content and checks
    * - workload
      - push line of 8 pushes, then back-to-back tracking shots at 512
-       strobes, 4 angles, 16 lines, full-scale RF, read-out always ready;
-       every IQ word against the model; ``FIGURE frame_cycles N``, the
-       largest number of cycles from a shot's last recorded strobe to word
-       0 of its frame becoming valid, which bounds the cycles to its last
-       IQ pixel written from above, and fails above the frame bound; gives
-       the activity for power
+       strobes, 4 angles, 16 lines, full-scale RF and the read-out always
+       ready. Every IQ word is checked against the model. The run prints
+       ``FIGURE frame_cycles N``, the largest number of cycles from a
+       shot's last recorded strobe to word 0 of its frame becoming valid,
+       which bounds the cycles to its last IQ pixel written from above, and
+       fails above the frame bound. It also gives the activity for power
    * - conflict
      - 32 lines at 0 degrees with the line axes over channel groups, so all
        four channels of a bank cross a word boundary on the same pixel;
@@ -144,8 +145,8 @@ fetched, which the steep case of the limits run provides.
      - tracking intervals that are not a multiple of 4 strobes (513 and
        517), random strobe spacing, every window against the model
    * - drop
-     - a tracking interval below the minimum; the dropped shots are
-       counted in ``SHOT_DROP`` and each frame that arrives carries the
+     - a tracking interval below the minimum. The dropped shots are
+       counted in ``SHOT_DROP``, and each frame that arrives carries the
        shot number of a recorded shot. Then, after a core reset, four shots
        at the minimum interval with the lines over partition 3 and its
        transmit step raised to 700, so that its delays grow by about three
@@ -153,8 +154,9 @@ fetched, which the steep case of the limits run provides.
        Shot 2 finds both halves in use, and any hold from 512 to 768
        strobes gives the same outcome
    * - backpressure
-     - read-out held off until frames are dropped; ``FRAME_DROP`` and the
-       frames that arrive, identified by ``rd_shot`` and ``rd_angle``
+     - read-out held off until frames are dropped, checking ``FRAME_DROP``
+       and the frames that arrive, identified by ``rd_shot`` and
+       ``rd_angle``
    * - ring
      - reads and writes to every node, checking that no other node
        changed; several requests outstanding with one node busy, checking
@@ -195,10 +197,10 @@ fetched, which the steep case of the limits run provides.
    * - far
      - one shot at 0 degrees with 16 lines, in which one channel of each
        partition (2, 5, 0 and 7 of partitions 0 to 3) has ``R0`` raised by
-       8,320 (520 samples) with ``E0`` kept, so that its delays lie beyond sample 511 for
-       the whole frame while the rest of its bank fetches at one sample a
-       pixel; against the model, prints ``FIGURE frame_cycles N`` and fails
-       above the frame bound
+       8,320 (520 samples) with ``E0`` kept, so that its delays lie beyond
+       sample 511 for the whole frame while the rest of its bank fetches at
+       one sample a pixel; against the model, prints ``FIGURE frame_cycles
+       N`` and fails above the frame bound
    * - limits
      - two shots with partition registers drawn at random within their
        widths and outside the geometry limits, small ``R0`` with large
@@ -219,8 +221,8 @@ fetched, which the steep case of the limits run provides.
        pixel every two or three pixels, and its transmit step raised to 384
        (1.5 samples a pixel, beyond the geometry limits). Within the limits
        the lines alone do not stall a partition, because its line registers
-       keep two words of lead. Its delays grow by
-       about two samples a pixel, each bank is asked for two words a pixel
+       keep two words of lead. Its delays grow by about two samples a
+       pixel, each bank is asked for two words a pixel
        and the partition issues about one pixel in two cycles, while the
        other three wait only at line starts and are held back by their
        credits. Three shots, every IQ word against the model; fails unless
@@ -232,14 +234,14 @@ Mutants
 -------
 
 The mutant check of the sign-off command runs this bench on mutants drawn
-from the RTL of the partition and of the top. A mutant that survived an
-earlier bench got a check that fails on it where its change is visible at
-the ports or registers. The held answer of the ring run
+from the RTL of the partition and of the top. Every mutant that survived an
+earlier version of the bench, and whose change is visible at the ports or
+registers, has a check that fails on it. The held answer of the ring run
 catches a node that takes a request while its answer waits, and the
 ``WAIT_COUNT`` hold with the steep case of the limits run catches a fetch
-head that stays live between frames. The mutants below change no port
-behaviour that the interface specification defines, for the reasons given.
-Lines are those of the RTL in which they were drawn.
+head that stays live between frames. The surviving mutants below change no
+port behaviour that the specification (Interface) defines, for the reasons
+given. Lines are those of the RTL in which they were drawn.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +289,7 @@ Lines are those of the RTL in which they were drawn.
        and ``WAIT_COUNT`` grows by one. LOAD occurs at each frame start, and
        at a line start only while the preparation of the line is still busy,
        which a line of 32 or more pixels does not allow with 8 lanes
-       (implementation plan, Delay generation). The specification gives no
+       (Implementation plan, Delay generation). The specification gives no
        latency of the partition, so the mutant costs at most one cycle a
        frame and changes no function. The frame bound cannot see a single
        cycle.
