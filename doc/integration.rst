@@ -4,7 +4,7 @@ Integration notes
 Moleson-SWB is delivered as one hardened top level, ``swb``, with its four
 partitions and 18 SRAMs inside. The chip places it as a hard macro, feeds it
 at twelve TopMetal2 taps and fills the notch of its L with the front-end
-capture block. Figures below come from run top-r10 (top) and run part-e5
+capture block. Figures below come from run top-v4 (top) and run part-v4
 (partition) unless stated otherwise.
 
 Outline
@@ -102,15 +102,15 @@ Clocks and resets
    * - ``clk``
      - 8.695 ns (115 MHz)
      - 40 ns
-     - 5.14, 3.29, 2.27 ns
+     - 5.13, 3.28, 2.27 ns
    * - ``ring_clk``
      - 50 ns (20 MHz)
      - 40 ns
-     - 3.56, 2.27, 1.58 ns
+     - 3.57, 2.27, 1.58 ns
 
 The two clocks are asynchronous to each other. The insertion delays are the
 mean arrival at the registers that face the ports (sign-off of run
-top-r10). The Liberty views carry them in their port arcs.
+top-v4). The Liberty views carry them in their port arcs.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
 active low. Each is asserted asynchronously and takes effect without a
@@ -242,7 +242,7 @@ layer over the L, TopMetal2 included, so no chip wire may cross it.
      - (14, 226.1)
      - 54.8 mA
      - (14, 76.1)
-     - 43.5 mA
+     - 43.4 mA
    * - south-east corner
      - (6,826, 226.1)
      - 57.4 mA
@@ -252,29 +252,29 @@ layer over the L, TopMetal2 included, so no chip wire may cross it.
      - (6,826, 1,726.1)
      - 37.1 mA
      - (6,826, 1,576.1)
-     - 41.4 mA
+     - 41.3 mA
    * - inside corner
      - (1,712, 1,726.1)
-     - 77.1 mA
+     - 77.0 mA
      - (1,712, 1,576.1)
-     - 68.6 mA
+     - 68.5 mA
    * - north-east corner of the short arm
      - (1,714, 2,326.1)
-     - 11.0 mA
+     - 11.1 mA
      - (1,714, 2,176.1)
-     - 23.4 mA
+     - 23.5 mA
    * - north-west corner
      - (14, 2,326.1)
      - 12.8 mA
      - (14, 2,176.1)
      - 25.3 mA
 
-Peak power is 300.4 mW, 250.4 mA a rail at 1.2 V, of which 272.4 mW lies
+Peak power is 300.2 mW, 250.2 mA a rail at 1.2 V, of which 272.4 mW lies
 in the four partitions and the two IQ SRAMs. The tap currents are the
 branch currents that leave each tap's square in the sign-off's static
-solution at peak power (run top-r10), as the IR drop and electromigration
+solution at peak power (run top-v4), as the IR drop and electromigration
 report gives them. Measured from ideal taps, the drops of the top and of a
-partition add to 0.78% on VDD and 0.65% on VSS at 1.25 times peak power,
+partition add to 0.79% on VDD and 0.67% on VSS at 1.25 times peak power,
 against 2% a rail. Any drop of the chip's grid up to the taps adds to
 these. The IR drop and electromigration report gives the figures of each
 level and the current density on every layer.
@@ -321,7 +321,7 @@ hides hold misses. The views are written without a driving cell on the
 inputs, so the chip's own driver adds its delay. Their clock insertion
 includes the partitions' own trees. Every arc of the top's views lies
 within 1 ps of the timing of the routed database at its corner and mode, and
-the worst difference in run top-r10 was 0.24 ps, on a clock-to-output arc.
+the worst difference in run top-v4 was 0.25 ps, on a clock-to-output arc.
 The scan shift views differ from the functional ones only in the setup
 arcs of ``rst_n`` to ``ring_clk``.
 

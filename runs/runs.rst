@@ -7,7 +7,8 @@ routing. Area is the standard cell area without fill. The record of each
 run is in the file of the same name, except for runs recorded with the run
 they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
 part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
-top-v1, top-e2 in top-e1, part-v2 in top-v2 and part-v3 in top-v3. Rows with a routed
+top-v1, top-e2 in top-e1, part-v2 in top-v2, part-v3 in top-v3, part-v4 in top-v4
+and part-v5 in top-v5. Rows with a routed
 database give the sign-off command's figures (extracted parasitics, every
 corner). The top reads the partition's views, written from its routed
 database by ``make swb_part-views`` into the partition's results folder.
@@ -485,3 +486,23 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 
      - 
      - 7d1b37c
+   * - part-v4
+     - swb_part, record run of the top's ECO changes, partition ECO rerun
+     - whole sign-off with ``--record``, SIGNOFF PASS, figures as part-v3
+     - +0.035
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1,082,545
+     - e907e10
+   * - top-v4
+     - swb, record run, ECO as top-e4
+     - whole sign-off with ``--record``, SIGNOFF PASS; own checks pass but the stricter antenna reading (one gate)
+     - 0.000
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 573,842
+     - e907e10
