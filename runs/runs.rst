@@ -506,3 +506,23 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 573,842
      - e907e10
+   * - part-v5
+     - swb_part, release run from a clean clone
+     - whole sign-off with ``--release``, SIGNOFF PASS, figures as part-v4
+     - +0.035
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1,082,545
+     - e907e10
+   * - top-v5
+     - swb, release run from a clean clone
+     - whole sign-off with ``--release``, SIGNOFF PASS, figures as top-v4; own checks pass but the stricter antenna reading (one gate)
+     - 0.000
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 573,842
+     - e907e10

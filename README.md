@@ -10,35 +10,21 @@ scheduler, the combiner of the partial sums, an fs/4 quadrature demodulator,
 two IQ frame SRAMs, a 64-bit valid/ready read-out port and a register ring
 on its own clock.
 
-![The routed top with its four partitions (run top-v2)](runs/swb_routed.png)
+![The routed top with its four partitions (run top-v4)](runs/swb_routed.png)
 
-The design is not signed off. The release run of commit 46e3605 (runs
-part-v2 and top-v2, run record top-v2), one `make signoff
+The design is not signed off. The release run of commit e907e10 (runs
+part-v5 and top-v5, run record top-v5), one `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
-passed every check of the sign-off command at both levels but one recorded
-figure: the partition's count of endpoints under timing exceptions, 8,204
-against 8,190 recorded from run part-e5, which the record holds exactly and
-which moves with the layout. Its other failures are rows of the pending
-list, held over from run top-v1, whose items now pass. Of the project's
-own checks, all passed but the stricter antenna reading of the top's GDS,
-which found two hold cells on partition outputs over its bar (ratios 340.6
-and 315.4), down from 148 markers in run top-v1.
-
-The recorded figures must therefore be written by a run of their own
-(`make signoff SIGNOFF_FLAGS=--record`), since the command refuses to
-record in a release run. That run of commit 5590502, which also keeps a
-partition output's antenna diode on the port's own net (runs part-v3 and
-top-v3, run record top-v3), stopped in the top's ECO: twelve of its
-rerouted nets broke the antenna rule, and the route after their repair
-refused the new guides (`DRT-0352`). The partition of that run passed
-the sign-off command (run part-v3, SIGNOFF PASS), and its figures are the
-partition's rows of `runs/signoff.csv`. Release 1.0 needs the top's stop
-mended, then the top's record and one `make signoff
-SIGNOFF_FLAGS=--release` of the same flow from a clean clone (see Open).
-
-The last run that passed the sign-off command at both levels is the `make
-signoff` of commit f1246aa from a clean checkout (runs part-f1 and top-f1,
-run record top-f1).
+passed the sign-off command at both levels (SIGNOFF PASS with `--release`
+at `swb_part` and `swb`). Its figures equal those of the record run of the same
+commit (runs part-v4 and top-v4, run record top-v4), which wrote them to
+`runs/signoff.csv`. Every own check passed but one: the stricter antenna
+reading of the top's GDS fails on one gate, the top's hold cell on
+partition 0's `ps_data[6]`, at a metal ratio of 433.8 against 200. The
+partition's 212 um Metal2 line up to that pin joins the gate on Metal2,
+while its buffer, its diode and the top's diode join only on Metal3, so
+the deck credits none of them. That one miss stands in `signoff/pending`
+and keeps release 1.0 open (see Open).
 
 RTL was frozen at commit 1360493. Two changes followed, each with its
 reason from a report named in its commit: the combiner's sum of its four
@@ -51,32 +37,32 @@ of the design review.
 
 ## Targets and results
 
-Figures come from the release run of commit 46e3605 (runs part-v2 and
-top-v2, run record top-v2), in which every check but the partition's
-recorded figure passed, unless a row names another run.
+Figures come from the release run of commit e907e10 (runs part-v5 and
+top-v5, run record top-v5), unless a row names another run. The record
+run of the same commit (runs part-v4 and top-v4) gave the same figures.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.041 ns in `func`, +0.327 ns in `shift`; top 0.000 ns in `func`, set by a scan lockup latch that borrows (+2.130 ns in `shift`), no register path misses | part-v2, top-v2 |
-| hold, every corner | 50 ps uncertainty | partition +0.042 ns (fast corner); top +0.036 ns (fast corner), +0.167 ns at the slow corner | part-v2, top-v2 |
-| frame completion, 8 lanes | at most 1,600 cycles | 1,253 cycles in the workload run, 1,409 in the 32-line conflict run, 2,230 in the stall run (outside the geometry limits on purpose) | part-v2, top-v2 |
-| partition utilization | 52% on the routed database | 52.12% at 1,670 x 1,682.1 um | part-v2 |
-| partition outline | 2,800,000 to 2,818,000 um2 | 2,809,107 um2 | part-v2 |
-| cells, partition | 108,000 planned (twice the synthesized 54,000; first estimate 17,000) | 53,556 logic cells synthesized, 70,743 placed | part-v2 |
-| cells, top's own logic | 14,000 planned, ceiling 28,000 | 15,575 logic cells synthesized, 28,040 placed | top-v2 |
-| slew, capacitance, fanout | Liberty and SDC limits | partition met (closest: a bank data output at 52.4 fF against 64 fF); top met (closest: 285.7 fF against 300 fF, IQ SRAM enable slew 0.47 ns against 0.595 ns, fanout 8) | part-v2, top-v2 |
-| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (worst clock slew 96.8 ps in the partition, 95.5 ps at the top) | part-v2, top-v2 |
-| static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added at 1.25 times peak: 0.786% on VDD (9.4 mV), 0.671% on VSS; each level under 0.8% at peak (partition 0.091%, top 0.543%) | part-v2, top-v2 |
-| current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 rail at x 1,725 um, y 1,792 um at 43.8% of the limit, worst via the TopVia2 array of the tap at x 6,773 um at 5.1% (`make check-power-margin`) | part-v2, top-v2 |
-| power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.2 mW in all | part-v2, top-v2 |
-| antennas | none over the rule | none at either level in the sign-off command, which reads no antenna values at the partitions' pins; in the stricter reading of the top's GDS 148 markers over a ratio of 220 in run top-v1 and 22 in run top-v2 (two hold cells on partition outputs, up to 340.6) | part-v2, top-v2 |
-| DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-v2, top-v2 |
-| gate-level bench | the bench on the netlists | passes at both levels | part-v2, top-v2 |
-| scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-v2, top-v2 |
-| coverage | 90% of lines and branches | partition 99.6% and 99.6%, top 99.4% and 99.2% | part-v2, top-v2 |
-| mutants | 85% of all and 70% of control mutants | partition 90% and 90%, top 100% and 100% | part-v2, top-v2 |
-| flat timing across the hierarchy | both corners, both modes | setup 0.000 ns (the lockup latch) in `func` and +0.327 ns in `shift` at the slow corner, hold +0.167 ns slow and +0.036 ns fast, no violating endpoint | part-v2, top-v2 |
-| hand-off views | Liberty arcs equal to the routed timing | every arc of the top's views within 0.24 ps at each corner and mode, against a tolerance of 1 ps (`make check-views`) | top-v2 |
+| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.035 ns in `func`, +0.370 ns in `shift`; top 0.000 ns in `func`, set by a scan lockup latch that borrows (+2.127 ns in `shift`), no register path misses | part-v5, top-v5 |
+| hold, every corner | 50 ps uncertainty | partition +0.043 ns (fast corner); top +0.047 ns (fast corner, an IQ SRAM address pin), +0.146 ns at the slow corner | part-v5, top-v5 |
+| frame completion, 8 lanes | at most 1,600 cycles | 1,253 cycles in the workload run, 1,409 in the 32-line conflict run, 2,230 in the stall run (outside the geometry limits on purpose) | part-v5, top-v5 |
+| partition utilization | 52% on the routed database | 52.08% at 1,670 x 1,682.1 um | part-v5 |
+| partition outline | 2,800,000 to 2,818,000 um2 | 2,809,107 um2 | part-v5 |
+| cells, partition | 108,000 planned (twice the synthesized 54,000; first estimate 17,000) | 53,556 logic cells synthesized, 70,669 placed | part-v5 |
+| cells, top's own logic | 14,000 planned, ceiling 28,000 | 15,575 logic cells synthesized, 28,228 placed | top-v5 |
+| slew, capacitance, fanout | Liberty and SDC limits | met at both levels (the sign-off command counts antenna diodes as capacitance, not fanout) | part-v5, top-v5 |
+| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (worst clock slew 95.5 ps in the partition, 87.8 ps at the top) | part-v5, top-v5 |
+| static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added at 1.25 times peak: 0.786% on VDD (9.4 mV), 0.671% on VSS; each level under 0.8% at peak (partition 0.091%, top 0.543%) | part-v5, top-v5 |
+| current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 VSS rail at x 1,724 um, y 1,777 um at 42.3% of the limit, worst via the TopVia2 array of the tap at x 6,773 um at 5.1% (`make check-power-margin`) | part-v5, top-v5 |
+| power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.2 mW in all | part-v5, top-v5 |
+| antennas | none over the rule | none at either level in the sign-off command, which reads no antenna values at the partitions' pins; in the stricter reading of the top's GDS 12 markers on one gate (ratio 433.8), 148 in run top-v1 and 22 in run top-v2 | part-v5, top-v5 |
+| DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-v5, top-v5 |
+| gate-level bench | the bench on the netlists | passes at both levels | part-v5, top-v5 |
+| scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-v5, top-v5 |
+| coverage | 90% of lines and branches | partition 99.6% and 99.6%, top 99.4% and 99.2% | part-v5, top-v5 |
+| mutants | 85% of all and 70% of control mutants | partition 90% and 90%, top 100% and 100% | part-v5, top-v5 |
+| flat timing across the hierarchy | both corners, both modes | setup 0.000 ns (the lockup latch) in `func` and +0.370 ns in `shift` at the slow corner, hold +0.146 ns slow and +0.047 ns fast, no violating endpoint | part-v5, top-v5 |
+| hand-off views | Liberty arcs equal to the routed timing | every arc of the top's views within 0.25 ps at each corner and mode, against a tolerance of 1 ps (`make check-views`) | top-v5 |
 | routed paths of the design review | R4 and R5 | acquisition broadcast +4.62 ns to partition 3, IQ read +1.24 ns (`make swb-final-timing`) | top-r10 |
 
 ## What is closed and what is open
@@ -103,12 +89,16 @@ Closed:
 - Clock trees: banks and IQ SRAMs hung on the register tree, the top's
   spine balanced against the partitions' views, each combiner stage on one
   tree.
-- Sign-off of both levels from one `make signoff` on a clean checkout
-  (runs part-f1 and top-f1), with every own check of that commit passing.
-- The misses of release run top-v1: the partition's clock-gate enable slew
-  (its ECO now repairs slew with a 20% margin) and the top's setup on
-  combiner stage B (its ECO repairs setup to 0.3 ns and buffers slow
-  drivers on paths short of that), both met in run top-v2.
+- Sign-off of both levels with recorded figures (`make signoff
+  SIGNOFF_FLAGS=--record`, runs part-v4 and top-v4, SIGNOFF PASS at both
+  levels), and the sign-off command in release mode at both levels from a
+  clean clone (runs part-v5 and top-v5).
+- The misses of release run top-v1 (the partition's clock-gate enable slew
+  and the top's setup on combiner stage B), met since run top-v2.
+- The top's ECO on the layout of commit 5590502, which stopped in run
+  top-v3. It now puts diodes on every changed net that holds a top port,
+  splits a net that the extracted layout reads over its capacitance limit,
+  and routes its antenna repair with congestion allowed (run top-e4).
 - The top's grid: staggered taps on three TopMetal2 straps each and 24 um
   straps, which took the top's drop from 15.1 mV to 6.5 mV at peak.
 - Own checks: four-state simulation after reset, scan shift, flat timing,
@@ -119,22 +109,17 @@ Closed:
 Open (the misses of sign-off and of the own checks also stand in
 `signoff/pending` with their figures):
 
-- The stricter antenna reading of the top's GDS: two hold cells on the
-  `ps_data` outputs of partitions 0 and 2, at ratios 340.6 and 315.4 (run
-  top-v2). The partition's ECO had buffered its output ports again and left
-  the wire up to each pin without its diode. Commit 5590502 keeps those
-  ports unbuffered (runs part-v3 and top-v3).
-- The top's ECO on the layout of commit 5590502: twelve hold cells on the
-  top's input ports over the antenna rule, and the route after their
-  repair stopped with `DRT-0352` (run top-v3). With a diode before the
-  route on every changed net, one antenna net was left (trial top-e3, run
-  record top-v3). Two long nets of that top's flow read 0.31 pF against
-  0.30 pF at the ECO's input, and its repair left them.
-- The top's recorded figures (`runs/signoff.csv`), to be written by a run
-  with `--record` of the flow that the release will use. The partition's
-  rows come from run part-v3 and hold while no partition input changes.
+- The stricter antenna reading of the top's GDS: the top's hold cell on
+  partition 0's `ps_data[6]` at a ratio of 433.8 (runs top-v4 and top-v5),
+  the pin of the worst marker in runs top-v1 and top-v2 as well. The top's
+  route from the pin reaches the gate on Metal2, and the partition's Metal2
+  line up to the pin adds 212 um. The top's diode beside the gate and the
+  partition's diode beside its buffer join that net only on Metal3. The fix
+  is a diode that joins each such top gate on Metal2, or a partition route
+  that joins the pin's line to its buffer on Metal2 (run record top-v4).
 - Release 1.0: one `make signoff SIGNOFF_FLAGS=--release` from a clean
-  clone, with that flow and its recorded figures.
+  clone that passes the sign-off command and every own check, after that
+  fix and a record run of its flow.
 
 Known weaknesses:
 
@@ -164,13 +149,18 @@ Known weaknesses:
   capacitance margin, the top's ECO keeps the nets on partition pins out
   of its setup repair, and it buffers only a driver that is slower than
   0.6 ns on a path short of its margin.
-- The top's worst hold endpoints are IQ SRAM address pins (+0.036 ns in
-  run top-v2, +0.010 ns in run top-e2). The ECO sizes the drivers of long
-  SRAM input nets to `buf_4` after its hold repair, which takes hold slack
-  from such pins.
+- The top's worst hold endpoint is an IQ SRAM address pin (+0.047 ns in
+  run top-v4). The ECO's route shortened its net (0.135 to 0.112 pF), and
+  the faster slew raised the SRAM's hold time, after the hold repair had
+  read the pin over its margin (run top-e4).
+- The top ECO's hold repair inserts 224 delay cells, most of them on the
+  partitions' sample-bus inputs, of which 119 of 448 read under its
+  0.06 ns margin after routing (run top-e4). Run top-v2 needed 8. The cause
+  of the difference was not worked out.
 - The sign-off command counts the partition's antenna diodes as
   capacitance and not as fanout. Two partition nets drive nine and eleven
-  pins with the diodes of the ECO's antenna repair (run part-v2).
+  pins with the diodes of the ECO's antenna repair (run part-v2), and one
+  top net drives nine (run top-v4).
 - The ECO's fast-corner extraction holds 0.786 times the nominal
   capacitance, where sign-off takes 0.88, because OpenROAD's `adjust_rc`
   scales from the extracted values. The ECO therefore reads hold about
@@ -189,7 +179,7 @@ Known weaknesses:
   added in commit 23ed264.
 - The stricter antenna check accepts metal ratios up to 220 against the
   rule's 200, as the sign-off command's notes for this kit allow for that
-  reading. 296 markers of run top-v2 fall there, the largest group the bank
+  reading. 294 markers of run top-v4 fall there, the largest group the bank
   SRAMs' own data inputs at up to 207.
 - The top's LEF gives no antenna areas on its pins and its inputs carry no
   diodes, so the chip's router cannot judge its own wires to them.
@@ -198,13 +188,15 @@ Known weaknesses:
   edges are reached from inside it. The routed database blocks the notch
   on every layer.
 - The top's DRC leaves the kit's extra rules out, and sign-off checked no
-  density at either level.
+  density at either level. In release mode the command runs the extra
+  rules at neither level, since each holds over 10,000 cells. The
+  partition passed them in its record run (run part-v4).
 - Stage stamps hash the flow's settings and the files they name, not the
   Makefile's own recipes.
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
-empty HOME on commit e07a459 (24 minutes, beside two running flows), after
-which only documents and run records changed.
+empty HOME on commit f2edc31 (21 minutes, beside two running flows), after
+which only documents, run records and the pending list changed.
 
 ## Use
 
