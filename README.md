@@ -24,7 +24,8 @@ partition 0's `ps_data[6]`, at a metal ratio of 433.8 against 200. The
 partition's 212 um Metal2 line up to that pin joins the gate on Metal2,
 while its buffer, its diode and the top's diode join only on Metal3, so
 the deck credits none of them. That one miss stands in `signoff/pending`
-and keeps release 1.0 open (see Open).
+and keeps release 1.0 open (see Open). The commits after e907e10 change
+only the record, the pending list, documents and run records.
 
 RTL was frozen at commit 1360493. Two changes followed, each with its
 reason from a report named in its commit: the combiner's sum of its four
