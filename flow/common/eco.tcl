@@ -382,6 +382,75 @@ if {[env_var_exists_and_non_empty ECO_MACRO_DRIVER_MIN_LENGTH]} {
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 
+# A level can ask for a buf_4 beside each output pin of its hardened blocks
+# (ECO_DIODE_BLOCKS) ahead of the loads whose input gate is smaller than
+# ECO_BLOCK_LOAD_GATE_AREA (um2, from the cell library's LEF). A block's own
+# Metal2 line up to its pin counts into that gate's antenna ratio wherever
+# the block's buffer and diode join the line only on a higher layer: a hold
+# cell (0.109 um2) on partition 0's ps_data[6] read 433.8 against 200 in the
+# stricter reading of run top-v4, on 42.7 um2 of the partition's Metal2. It
+# comes after the hold repair, which would otherwise put a new delay cell
+# back on the pin.
+proc input_gate_areas {lefs} {
+  set areas {}
+  foreach lef $lefs {
+    set file [open $lef]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        continue
+      }
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        continue
+      }
+      if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+        dict set areas $macro/$pin $area
+      }
+    }
+    close $file
+  }
+  return $areas
+}
+
+if {[env_var_exists_and_non_empty ECO_BLOCK_LOAD_GATE_AREA]} {
+  set gate_areas [input_gate_areas $::env(SC_LEF)]
+  set load_buffer_count 0
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(ECO_DIODE_BLOCKS)} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set small {}
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
+          continue
+        }
+        set key [$master getName]/[[$load getMTerm] getName]
+        if {![dict exists $gate_areas $key]} {
+          error "eco: the cell library gives no input gate area for $key"
+        }
+        if {[dict get $gate_areas $key] < $::env(ECO_BLOCK_LOAD_GATE_AREA)} {
+          lappend small [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      if {![llength $small]} {
+        continue
+      }
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      insert_buffer -net [$net getName] -load_pins $small -buffer_cell sg13g2_buf_4 \
+        -location [list $x $y] -buffer_name eco_block_load_[incr load_buffer_count]_
+    }
+  }
+  puts "eco: $load_buffer_count buffers ahead of small gates on block outputs"
+}
+
 # Only new and resized cells are legalized. The others are locked, so the
 # router keeps their wires.
 set new_cells {}
