@@ -153,10 +153,10 @@ Architecture changes after the first synthesis
      - fix
      - covered by
    * - A1
-     - The partition holds about 5,600 flip-flops (three line registers a
+     - The partition holds 5,397 flip-flops (three line registers a
        channel, the delay generators' state and line copies, the geometry
        registers, the lane pipelines), all scan flip-flops of 63.5 um2, and
-       about 40,000 cells in all. Its cell area is about twice the planned
+       56,194 cells at the floorplan. Its cell area is about twice the planned
        0.41 mm2, so the planned 1,670 by 960 um outline gives over 100%
        utilization (run part-r1, GPL-0301). No function can be removed and
        8 lanes are needed for the 1,600-cycle frame bound.

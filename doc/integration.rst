@@ -61,16 +61,16 @@ Every signal pin is a 1.0 by 0.3 um rectangle on the macro's boundary.
        ``rd_last``, ``rd_angle``, ``rd_shot``, ``rd_data``
      - west edge of the short arm, x 0
      - Metal3 and Metal5, alternating
-     - y 1,814.7 to 2,120.0, one pin every 1.26 um in the order listed
+     - y 1,814.8 to 2,119.7, one pin every 1.26 um in the order listed
        (each bus from bit 0 upward)
    * - ``smp_data[111:0]`` (channels 0 to 7)
      - west edge of the notch, x 1,730
      - Metal3 and Metal5, alternating
-     - y 1,808.4 to 1,948.5, bit 0 lowest, 1.26 um apart
+     - y 1,808.5 to 1,948.4, bit 0 lowest, 1.26 um apart
    * - ``smp_data[223:112]`` (channels 8 to 15)
      - south edge of the notch, y 1,802.1
      - Metal2 and Metal4, alternating
-     - x 2,511.2 to 2,618.1, lowest bit westmost, 0.96 um apart
+     - x 2,511.4 to 2,617.9, lowest bit westmost, 0.96 um apart
    * - ``smp_valid``
      - south edge of the notch, y 1,802.1
      - Metal4
@@ -78,16 +78,17 @@ Every signal pin is a 1.0 by 0.3 um rectangle on the macro's boundary.
    * - ``smp_data[335:224]`` (channels 16 to 23)
      - south edge of the notch, y 1,802.1
      - Metal2 and Metal4, alternating
-     - x 4,221.0 to 4,327.8, lowest bit westmost
+     - x 4,221.1 to 4,327.7, lowest bit westmost
    * - ``smp_data[447:336]`` (channels 24 to 31)
      - south edge of the notch, y 1,802.1
      - Metal2 and Metal4, alternating
-     - x 5,931.2 to 6,038.1, lowest bit westmost
+     - x 5,931.4 to 6,037.9, lowest bit westmost
 
 The sample bus follows the capture block's channel order: channel c is
 ``smp_data[14c+13:14c]``, and each group of eight channels enters above the
-feedthrough gap of the partition that takes it. The exact rectangle of every
-pin is in the LEF.
+feedthrough gap of the partition that takes it. Places are pin centres in
+the top's hand-off LEF of run top-v4; the exact rectangle of every pin is in
+the LEF.
 
 Clocks and resets
 -----------------

@@ -149,7 +149,8 @@ cycles), the partition's pipeline (about 6), the combiner (9), the
 demodulator and the IQ writer, about 40 cycles. A frame of L lines therefore
 takes about 1,024 + 10L + 40 cycles from its last recorded strobe to its
 last IQ pixel, about 1,384 with 32 lines against the bound of 1,600 (the
-32-line conflict run measured 1,409). With 4 lanes each pixel takes two
+32-line conflict test measured 1,409 in the sign-off command's bench runs of
+part-v4 and top-v4). With 4 lanes each pixel takes two
 cycles and the bound is 3,200.
 
 Combiner
@@ -631,7 +632,13 @@ net spanning 200 um or more, driven by a partition or holding a top port, as
 long as the net keeps within the fanout limit of eight loads with its
 diodes. A net that the extracted layout reads over its driver's capacitance
 limit gets a ``buf_8`` halfway along it, since the capacitance repair reads
-placement estimates on the nets that it visits. Long nets are buffered
+placement estimates on the nets that it visits. After the hold repair, each
+partition output pin whose top loads include an input gate under 0.3 um2
+(a hold cell's 0.109 um2, a ``buf_2``'s 0.213 um2) gets a ``buf_4``
+(0.315 um2) beside it ahead of those loads: the partition's Metal2 line up
+to its pin counts into the first top gate's antenna ratio wherever the
+partition's own buffer and diode join that line only on Metal3, and 42.7 um2
+of it put a hold cell at 433.8 in the stricter antenna reading (run top-v4). Long nets are buffered
 earlier, at placement with a 60% capacitance margin, because the ECO's
 repair of routed nets proved fragile (``EST-0104`` once its database had
 been edited directly, run top-r8).
@@ -695,7 +702,7 @@ top-g1 to top-g4), gave:
      - 11.3 mV
 
 The staggered taps on three straps are built. The wider spreaders gained
-0.2 mV more and are left out, because their via stacks would block the
+1.0 mV with the taps side by side (11.7 to 10.7 mV) and are left out, because their via stacks would block the
 strip's Metal2 to Metal5 tracks. Sign-off's own figure for the routed top is
 given in IR drop and electromigration.
 
@@ -710,7 +717,7 @@ Budgets
    * - cells, partition
      - 108,000 planned with 8 lanes, twice the 54,000 synthesized (first
        estimate 17,000, see Sizing parameter); 53,556 logic cells
-       synthesized (runs part-e1, part-e2)
+       synthesized (run part-e5)
    * - cells, top's own
      - 14,000, ceiling 28,000
    * - SRAMs
@@ -718,6 +725,7 @@ Budgets
    * - partition utilization
      - 52% on the routed database
    * - frame completion
-     - about 1,384 cycles with 8 lanes and 32 lines (1,409 measured), bound 1,600
+     - about 1,384 cycles with 8 lanes and 32 lines (1,409 measured in
+       the conflict test of runs part-v4 and top-v4), bound 1,600
    * - IR drop
      - 0.8% a level at peak power
