@@ -104,10 +104,13 @@ export ECO_DIODE_BLOCKS = swb_part
 export ECO_CAP_MARGIN = 25
 export ECO_MACRO_DRIVER_MIN_LENGTH = 300
 export ECO_SPLIT_OVER_CAP = 1
-# Loads of a partition output with an input gate under 0.3 um2 (hold cells
-# at 0.109, buf_2 at 0.213) get a buf_4 (0.315) beside the pin, since the
-# partition's Metal2 line up to its pin reached 42.7 um2 (run top-v4).
-export ECO_BLOCK_LOAD_GATE_AREA = 0.3
+# Loads of a partition output with an input gate under 0.2 um2 (hold cells
+# at 0.109) get a buf_4 (0.315) beside the pin, since the partition's Metal2
+# line up to its pin reached 42.7 um2 (run top-v4). A buf_2 (0.213) reads at
+# most 220 on that line. At 0.3 the buf_2 on partition 3's 48 ring outputs
+# took buffers too, which stood 290 um from the pins above the partition,
+# and their rerouted nets went round the partition (up to 1.8 pF, run top-v6).
+export ECO_BLOCK_LOAD_GATE_AREA = 0.2
 # The route of the ECO's changed nets took the combiner's stage B sum from
 # -0.042 ns at the ECO's input to -0.209 ns, the net of its last xnor2_1
 # grown from 77 to 100 fF (run top-v1). Setup is repaired to 0.3 ns, with
