@@ -7,8 +7,8 @@ routing. Area is the standard cell area without fill. The record of each
 run is in the file of the same name, except for runs recorded with the run
 they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
 part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
-top-v1, top-e2 in top-e1, part-v2 in top-v2, part-v3 in top-v3, part-v4 in top-v4
-and part-v5 in top-v5. Rows with a routed
+top-v1, top-e2 in top-e1, part-v2 in top-v2, part-v3 in top-v3, part-v4 in top-v4,
+part-v5 in top-v5, and part-v6, part-v7 and top-v7 in top-v6. Rows with a routed
 database give the sign-off command's figures (extracted parasitics, every
 corner). The top reads the partition's views, written from its routed
 database by ``make swb_part-views`` into the partition's results folder.
@@ -526,3 +526,43 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 573,842
      - e907e10
+   * - part-v6
+     - swb_part, record run of the top's ECO buffers on partition pins, partition ECO rerun
+     - whole sign-off with ``--record``, SIGNOFF PASS, figures as part-v4
+     - +0.035
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1,082,545
+     - 8191680
+   * - top-v6
+     - swb, record run, a ``buf_4`` ahead of each gate under 0.3 um2 on a partition output (165)
+     - whole sign-off with ``--record``, SIGNOFF FAIL (slew and capacitance on partition 3's 48 ring outputs, routed round the partition); stricter antenna reading passes
+     - 0.000
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 577,228
+     - 8191680
+   * - part-v7
+     - swb_part, release run from a clean clone
+     - whole sign-off with ``--release``, SIGNOFF PASS
+     - +0.035
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1,082,545
+     - 8191680
+   * - top-v7
+     - swb, release run from a clean clone
+     - views; stopped before sign-off once top-v6 had failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8191680
