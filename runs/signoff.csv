@@ -1,18 +1,18 @@
 name,figure,value
 swb,bench_frame_cycles,1253
-swb,cell_area_um2,573842
+swb,cell_area_um2,576154
 swb,core_area_um2,1.61682e+07
 swb,die_area_um2,1.64988e+07
 swb,excepted_endpoints,4148
 swb,exceptions,10
-swb,hold_slack_ns,0.046575
+swb,hold_slack_ns,0.046431
 swb,max_delays_ns,48.695
 swb,period_ns,8.695
-swb,power_mw,300.219
+swb,power_mw,300.269
 swb,setup_slack_ns,0
 swb,synth_cells,16891
 swb,timed_endpoints,22686
-swb,wire_length_um,2.37736e+06
+swb,wire_length_um,2.39948e+06
 swb_part,bench_frame_cycles,1253
 swb_part,cell_area_um2,1.08255e+06
 swb_part,core_area_um2,2.78027e+06
