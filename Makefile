@@ -330,7 +330,7 @@ check-power-margin:
 
 # IR and electromigration page at 1.25 times peak power, from the recorded
 # sign-off runs of both levels
-POWER_RUNS = part-v4 top-v4
+POWER_RUNS = part-v6 top-v8
 
 .PHONY: power-report
 power-report:

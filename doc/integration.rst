@@ -4,7 +4,7 @@ Integration notes
 Moleson-SWB is delivered as one hardened top level, ``swb``, with its four
 partitions and 18 SRAMs inside. The chip places it as a hard macro, feeds it
 at twelve TopMetal2 taps and fills the notch of its L with the front-end
-capture block. Figures below come from run top-v4 (top) and run part-v4
+capture block. Figures below come from run top-v8 (top) and run part-v6
 (partition) unless stated otherwise.
 
 Outline
@@ -87,7 +87,7 @@ Every signal pin is a 1.0 by 0.3 um rectangle on the macro's boundary.
 The sample bus follows the capture block's channel order: channel c is
 ``smp_data[14c+13:14c]``, and each group of eight channels enters above the
 feedthrough gap of the partition that takes it. Places are pin centres in
-the top's hand-off LEF of run top-v4; the exact rectangle of every pin is in
+the top's hand-off LEF of run top-v8; the exact rectangle of every pin is in
 the LEF.
 
 Clocks and resets
@@ -103,7 +103,7 @@ Clocks and resets
    * - ``clk``
      - 8.695 ns (115 MHz)
      - 40 ns
-     - 5.13, 3.28, 2.27 ns
+     - 5.14, 3.29, 2.27 ns
    * - ``ring_clk``
      - 50 ns (20 MHz)
      - 40 ns
@@ -111,7 +111,7 @@ Clocks and resets
 
 The two clocks are asynchronous to each other. The insertion delays are the
 mean arrival at the registers that face the ports (sign-off of run
-top-v4). The Liberty views carry them in their port arcs.
+top-v8). The Liberty views carry them in their port arcs.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
 active low. Each is asserted asynchronously and takes effect without a
@@ -270,10 +270,10 @@ layer over the L, TopMetal2 included, so no chip wire may cross it.
      - (14, 2,176.1)
      - 25.3 mA
 
-Peak power is 300.2 mW, 250.2 mA a rail at 1.2 V, of which 272.4 mW lies
+Peak power is 300.3 mW, 250.2 mA a rail at 1.2 V, of which 272.4 mW lies
 in the four partitions and the two IQ SRAMs. The tap currents are the
 branch currents that leave each tap's square in the sign-off's static
-solution at peak power (run top-v4), as the IR drop and electromigration
+solution at peak power (run top-v8), as the IR drop and electromigration
 report gives them. Measured from ideal taps, the drops of the top and of a
 partition add to 0.79% on VDD and 0.67% on VSS at 1.25 times peak power,
 against 2% a rail. Any drop of the chip's grid up to the taps adds to
@@ -322,7 +322,7 @@ hides hold misses. The views are written without a driving cell on the
 inputs, so the chip's own driver adds its delay. Their clock insertion
 includes the partitions' own trees. Every arc of the top's views lies
 within 1 ps of the timing of the routed database at its corner and mode, and
-the worst difference in run top-v4 was 0.25 ps, on a clock-to-output arc.
+the worst difference in run top-v8 was 0.25 ps, on a clock-to-output arc.
 The scan shift views differ from the functional ones only in the setup
 arcs of ``rst_n`` to ``ring_clk``.
 

@@ -633,12 +633,15 @@ long as the net keeps within the fanout limit of eight loads with its
 diodes. A net that the extracted layout reads over its driver's capacitance
 limit gets a ``buf_8`` halfway along it, since the capacitance repair reads
 placement estimates on the nets that it visits. After the hold repair, each
-partition output pin whose top loads include an input gate under 0.3 um2
-(a hold cell's 0.109 um2, a ``buf_2``'s 0.213 um2) gets a ``buf_4``
-(0.315 um2) beside it ahead of those loads: the partition's Metal2 line up
-to its pin counts into the first top gate's antenna ratio wherever the
-partition's own buffer and diode join that line only on Metal3, and 42.7 um2
-of it put a hold cell at 433.8 in the stricter antenna reading (run top-v4). Long nets are buffered
+partition output pin whose top loads include an input gate under 0.2 um2
+(a hold cell's 0.109 um2) gets a ``buf_4`` (0.315 um2) beside it ahead of
+those loads: the partition's Metal2 line up to its pin counts into the
+first top gate's antenna ratio wherever the partition's own buffer and
+diode join that line only on Metal3, and 42.7 um2 of it put a hold cell at
+433.8 in the stricter antenna reading (run top-v4). A ``buf_2`` (0.213 um2)
+is left as it is: buffers ahead of those on partition 3's ring outputs
+stood 290 um from their pins, above the partition, and their rerouted nets
+went round it (run top-v6). Long nets are buffered
 earlier, at placement with a 60% capacitance margin, because the ECO's
 repair of routed nets proved fragile (``EST-0104`` once its database had
 been edited directly, run top-r8).

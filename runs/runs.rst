@@ -566,3 +566,13 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 
      - 
      - 8191680
+   * - top-v8
+     - swb, record run, a ``buf_4`` ahead of each hold cell on a partition output (112); partition as part-v6
+     - whole sign-off with ``--record``, SIGNOFF PASS; every own check passes, the stricter antenna reading included
+     - 0.000
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 576,154
+     - c1b58ba
