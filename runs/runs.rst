@@ -8,7 +8,8 @@ run is in the file of the same name, except for runs recorded with the run
 they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
 part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
 top-v1, top-e2 in top-e1, part-v2 in top-v2, part-v3 in top-v3, part-v4 in top-v4,
-part-v5 in top-v5, and part-v6, part-v7 and top-v7 in top-v6. Rows with a routed
+part-v5 in top-v5, part-v6, part-v7 and top-v7 in top-v6, and part-v9 in
+top-v9 (no run is named part-v8). Rows with a routed
 database give the sign-off command's figures (extracted parasitics, every
 corner). The top reads the partition's views, written from its routed
 database by ``make swb_part-views`` into the partition's results folder.
@@ -569,6 +570,26 @@ database by ``make swb_part-views`` into the partition's results folder.
    * - top-v8
      - swb, record run, a ``buf_4`` ahead of each hold cell on a partition output (112); partition as part-v6
      - whole sign-off with ``--record``, SIGNOFF PASS; every own check passes, the stricter antenna reading included
+     - 0.000
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 576,154
+     - c1b58ba
+   * - part-v9
+     - swb_part, release run of commit c1b58ba from a clean clone
+     - whole sign-off with ``--release``, SIGNOFF PASS, figures as part-v6
+     - +0.035
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1,082,545
+     - c1b58ba
+   * - top-v9
+     - swb, release run of commit c1b58ba from a clean clone (release 1.0)
+     - whole sign-off with ``--release``, SIGNOFF PASS, figures as top-v8; every own check passes
      - 0.000
      - 0
      - +0.046

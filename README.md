@@ -10,24 +10,23 @@ scheduler, the combiner of the partial sums, an fs/4 quadrature demodulator,
 two IQ frame SRAMs, a 64-bit valid/ready read-out port and a register ring
 on its own clock.
 
-![The routed top with its four partitions (run top-v8)](runs/swb_routed.png)
+![The routed top with its four partitions (run top-v8, the same layout as release run top-v9)](runs/swb_routed.png)
 
-The design of commit c1b58ba passes the sign-off command at both levels
-and every own check in its record run (runs part-v6 and top-v8, run
-records top-v6 and top-v8): SIGNOFF PASS with `--record` at `swb_part` and
-`swb`, and the stricter antenna reading of the top's GDS passes too. Its
-release run, one `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-with an empty build folder (runs part-v9 and top-v9), began at 15:42 and
-had not finished when this README was written, so release 1.0 is still
-open (see Open). The release run of the previous flow, commit e907e10
-(run top-v5), passed the sign-off command with `--release` at both levels
-but failed the stricter antenna reading on one gate, the top's hold cell
-on partition 0's `ps_data[6]` (ratio 433.8 against 200). Commit c1b58ba
-puts a `buf_4` between each partition output pin and the hold cells that
-it drives, so that the partition's Metal2 line up to the pin counts
-against a larger gate. The commits after c1b58ba change only the record,
-the pending list, documents, run records and the run list of the power
-page.
+Release 1.0 is commit c1b58ba. Its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder
+(runs part-v9 and top-v9, run record top-v9), passed the sign-off command
+at both levels (SIGNOFF PASS with `--release` at `swb_part` and `swb`)
+and every own check, the stricter antenna reading of the top's GDS
+included. Its figures equal those of the record run of the same commit
+(runs part-v6 and top-v8), which wrote them to `runs/signoff.csv`, and
+nothing stands in `signoff/pending`. The release run of the previous flow,
+commit e907e10 (run top-v5), had failed the stricter antenna reading on
+one gate, the top's hold cell on partition 0's `ps_data[6]` (ratio 433.8
+against 200); commit c1b58ba puts a `buf_4` between each partition output
+pin and the hold cells that it drives, so that the partition's Metal2 line
+up to the pin counts against a larger gate. The commits after c1b58ba
+change only the record, the pending list, documents, run records and the
+run list of the power page.
 
 RTL was frozen at commit 1360493. Two changes followed, each with its
 reason from a report named in its commit: the combiner's sum of its four
@@ -40,34 +39,35 @@ of the design review.
 
 ## Targets and results
 
-Figures come from the record run of commit c1b58ba (runs part-v6 and
-top-v8, run records top-v6 and top-v8), unless a row names another run.
+Figures come from the release run of commit c1b58ba (runs part-v9 and
+top-v9, run record top-v9), unless a row names another run. The record
+run of the same commit (runs part-v6 and top-v8) gave the same figures.
 The partition's figures are those of runs part-v4 and part-v5 as well,
 since its flow did not change; the top's differ from run top-v5 by the
 ECO's 112 buffers.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.035 ns in `func`, +0.370 ns in `shift`; top 0.000 ns in `func`, set by a scan lockup latch that borrows (+2.129 ns in `shift`), no register path misses | part-v6, top-v8 |
-| hold, every corner | 50 ps uncertainty | partition +0.043 ns (fast corner); top +0.046 ns (fast corner, an IQ SRAM data pin), +0.143 ns at the slow corner | part-v6, top-v8 |
-| frame completion, 8 lanes | at most 1,600 cycles | 1,253 cycles in the workload run, 1,409 in the 32-line conflict run, 2,230 in the stall run (outside the geometry limits on purpose) | part-v6, top-v8 |
-| partition utilization | 52% on the routed database | 52.08% at 1,670 x 1,682.1 um | part-v6 |
-| partition outline | 2,800,000 to 2,818,000 um2 | 2,809,107 um2 | part-v6 |
-| cells, partition | 108,000 planned (twice the synthesized 54,000; first estimate 17,000) | 53,556 logic cells synthesized, 70,669 placed | part-v6 |
-| cells, top's own logic | 14,000 planned, ceiling 28,000 | 15,575 logic cells synthesized, 28,466 placed | top-v8 |
-| slew, capacitance, fanout | Liberty and SDC limits | met at both levels (the sign-off command counts antenna diodes as capacitance, not fanout) | part-v6, top-v8 |
-| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (worst clock slew 95.5 ps in the partition, 87.8 ps at the top) | part-v6, top-v8 |
-| static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added at 1.25 times peak: 0.786% on VDD (9.4 mV), 0.671% on VSS; each level under 0.8% at peak (partition 0.091%, top 0.543%) | part-v6, top-v8 |
-| current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 VSS rail at x 1,724 um, y 1,777 um at 42.3% of the limit, worst via the TopVia2 array of the tap at x 6,773 um at 5.1% (`make check-power-margin`) | part-v6, top-v8 |
-| power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.3 mW in all | part-v6, top-v8 |
-| antennas | none over the rule | none at either level in the sign-off command, which reads no antenna values at the partitions' pins; in the stricter reading of the top's GDS none over 220 (294 markers between 200 and 220, which that reading accepts), against 12 in run top-v4 (one gate at 433.8), 148 in run top-v1 and 22 in run top-v2 | part-v6, top-v8 |
-| DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-v6, top-v8 |
-| gate-level bench | the bench on the netlists | passes at both levels | part-v6, top-v8 |
-| scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-v6, top-v8 |
-| coverage | 90% of lines and branches | partition 99.6% and 99.6%, top 99.4% and 99.2% | part-v6, top-v8 |
-| mutants | 85% of all and 70% of control mutants | partition 90% and 90%, top 100% and 100% | part-v6, top-v8 |
-| flat timing across the hierarchy | both corners, both modes | setup 0.000 ns (the lockup latch) in `func` and +0.370 ns in `shift` at the slow corner, hold +0.143 ns slow and +0.046 ns fast, no violating endpoint | part-v6, top-v8 |
-| hand-off views | Liberty arcs equal to the routed timing | every arc of the top's views within 0.25 ps at each corner and mode, against a tolerance of 1 ps (`make check-views`) | top-v8 |
+| core clock, setup at slow corner with OCV | 8.695 ns, 260 ps uncertainty | partition +0.035 ns in `func`, +0.370 ns in `shift`; top 0.000 ns in `func`, set by a scan lockup latch that borrows (+2.129 ns in `shift`), no register path misses | part-v9, top-v9 |
+| hold, every corner | 50 ps uncertainty | partition +0.043 ns (fast corner); top +0.046 ns (fast corner, an IQ SRAM data pin), +0.143 ns at the slow corner | part-v9, top-v9 |
+| frame completion, 8 lanes | at most 1,600 cycles | 1,253 cycles in the workload run, 1,409 in the 32-line conflict run, 2,230 in the stall run (outside the geometry limits on purpose) | part-v9, top-v9 |
+| partition utilization | 52% on the routed database | 52.08% at 1,670 x 1,682.1 um | part-v9 |
+| partition outline | 2,800,000 to 2,818,000 um2 | 2,809,107 um2 | part-v9 |
+| cells, partition | 108,000 planned (twice the synthesized 54,000; first estimate 17,000) | 53,556 logic cells synthesized, 70,669 placed | part-v9 |
+| cells, top's own logic | 14,000 planned, ceiling 28,000 | 15,575 logic cells synthesized, 28,466 placed | top-v9 |
+| slew, capacitance, fanout | Liberty and SDC limits | met at both levels (the sign-off command counts antenna diodes as capacitance, not fanout) | part-v9, top-v9 |
+| clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (worst clock slew 95.5 ps in the partition, 87.8 ps at the top) | part-v9, top-v9 |
+| static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added at 1.25 times peak: 0.786% on VDD (9.4 mV), 0.671% on VSS; each level under 0.8% at peak (partition 0.091%, top 0.543%) | part-v9, top-v9 |
+| current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 VSS rail at x 1,724 um, y 1,777 um at 42.3% of the limit, worst via the TopVia2 array of the tap at x 6,773 um at 5.1% (`make check-power-margin`) | part-v9, top-v9 |
+| power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.3 mW in all | part-v9, top-v9 |
+| antennas | none over the rule | none at either level in the sign-off command, which reads no antenna values at the partitions' pins; in the stricter reading of the top's GDS none over 220 (294 markers between 200 and 220, which that reading accepts), against 12 in run top-v4 (one gate at 433.8), 148 in run top-v1 and 22 in run top-v2 | part-v9, top-v9 |
+| DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-v9, top-v9 |
+| gate-level bench | the bench on the netlists | passes at both levels | part-v9, top-v9 |
+| scan | 4 + 1 chains a level, 25 at the top | all chains shift on the final netlists (5 and 25) | part-v9, top-v9 |
+| coverage | 90% of lines and branches | partition 99.6% and 99.6%, top 99.4% and 99.2% | part-v9, top-v9 |
+| mutants | 85% of all and 70% of control mutants | partition 90% and 90%, top 100% and 100% | part-v9, top-v9 |
+| flat timing across the hierarchy | both corners, both modes | setup 0.000 ns (the lockup latch) in `func` and +0.370 ns in `shift` at the slow corner, hold +0.143 ns slow and +0.046 ns fast, no violating endpoint | part-v9, top-v9 |
+| hand-off views | Liberty arcs equal to the routed timing | every arc of the top's views within 0.25 ps at each corner and mode, against a tolerance of 1 ps (`make check-views`) | top-v9 |
 | routed paths of the design review | R4 and R5 | acquisition broadcast +4.62 ns to partition 3, IQ read +1.24 ns (`make swb-final-timing`) | top-r10 |
 
 ## What is closed and what is open
@@ -95,9 +95,10 @@ Closed:
   spine balanced against the partitions' views, each combiner stage on one
   tree.
 - Sign-off of both levels with recorded figures (SIGNOFF PASS with
-  `--record`, runs part-v6 and top-v8 of commit c1b58ba), and the
-  sign-off command in release mode at both levels from a clean clone for
-  the previous flow (runs part-v5 and top-v5 of commit e907e10).
+  `--record`, runs part-v6 and top-v8 of commit c1b58ba).
+- Release 1.0: the release run of commit c1b58ba from a clean clone
+  (runs part-v9 and top-v9), SIGNOFF PASS with `--release` at both levels
+  and every own check passing, with the figures of the record run.
 - The stricter antenna reading of the top's GDS, which failed on one gate
   in runs top-v4 and top-v5: the top's ECO now puts a `buf_4` beside each
   partition output pin ahead of the hold cells that it drives (run
@@ -118,12 +119,8 @@ Closed:
   views and the stricter antenna reading (`scripts/`), each seen to fail on
   a bad input.
 
-Open (nothing stands in `signoff/pending`):
-
-- Release 1.0: the release run of commit c1b58ba from a clean clone (runs
-  part-v9 and top-v9) had not finished when this README was written. Its
-  time, verdicts and figures are to go into run record top-v9, and the
-  figures above are to be compared with it.
+Open: nothing of the sign-off command or of the own checks; nothing
+stands in `signoff/pending`. The known weaknesses below stay.
 
 Known weaknesses:
 
