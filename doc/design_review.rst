@@ -238,3 +238,97 @@ the plan around the change, and each was fixed in the plan.
      - low
      - the half is freed by the output register's frame end, after stage C
      - bench runs workload and drop (back-to-back shots against the model)
+
+Review of ECO 1
+---------------
+
+Release 1.1 mutes a channel whose delay falls back behind a released word
+(Implementation plan, Delay guard; Interface, Geometry limits). The changed
+plan and specification were checked against the requirements alone, by
+working these cases through the specification's formulas: a fall at the
+first and at the last pixel of a line, in each channel of a bank (two of
+them on one pixel, one while another waits for a grant), a line in which W
+falls twice or falls and rises again, both frame-buffer halves in use, a
+core and a ring reset during a fall, a host clear in the cycles around a
+new fall, the frame-time bound outside the limits, and outputs inside the
+limits. The findings and their fixes follow. The plan's first form
+registered the previous pixel's word at each issue and set the status bit
+on every cycle of a fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - After the last issue of a line the head holds the pixel beyond the
+       line. A fall onto that pixel (a wrap of T or R exactly there, which
+       a geometry inside the limits can give when R wraps at the line's
+       last pixel) would set the mute, and a mute that won over the line
+       load would silence the whole next line with no status bit
+     - high
+     - the fall counts only with ``head_valid``, and the line load wins
+       over a fall in the same cycle
+     - bench run stall, ECO phase (a fall on the pixel beyond the line on
+       an inner and on the last line, against the model)
+   * - E2
+     - The status bit was set in every cycle of a fall, so a host clear in
+       the cycle after a fall, or while the falling pixel waited for a
+       grant, was lost, and a second fall in the same line set the bit
+       again after a clear
+     - medium
+     - the bit is set by ``fell``, true only in the first cycle of the
+       falling head and only while the channel is not yet muted, and the
+       specification names that cycle
+     - bench run stall, ECO phase (second fall in a line, clear swept
+       around the fall)
+   * - E3
+     - Loading the previous word at each issue put 72 enable loads on
+       ``issue``, whose fanout tree ends at the delay generators' loop
+       registers (+0.035 ns, run part-v9), and the plan gave no slack for it
+     - medium
+     - the previous word is copied every cycle and one ``stepped``
+       register marks a head brought by an issue, 16 loads on ``issue``
+     - sign-off slack of the ECO's partition (run part-eco1)
+   * - E4
+     - The plan named the ECO but gave no method: clock, reset, hold
+       repair, scan stitching of the new flops, the shift simulation, and
+       the ECO's own sign-off configuration with a frozen table
+     - medium
+     - the Implementation plan's ECO 1 section
+     - the ECO's sign-off (frozen, goals) and the scan shift check on the
+       ECO's netlist
+   * - E5
+     - A frame inside the limits recorded while the partition still
+       beamforms a frame outside them finishes long after its last strobe,
+       against the specification's 1,600 cycles
+     - low
+     - the specification states the 1,600 cycles only when no earlier
+       frame outside the limits is still being beamformed
+     - specification (Geometry limits)
+   * - E6
+     - The bound outside the limits holds for 8 lanes only (4 lanes and
+       L = 8 can take 27,780 cycles against 26,900)
+     - low
+     - the specification states it for 8 lanes, the only count built
+     - specification (Geometry limits)
+   * - E7
+     - The plan's frame time still gave about 20 cycles for the first
+       line's preparation, where the unit takes 32
+     - low
+     - 32 cycles, about 1,396 cycles for 32 lines
+     - bench run conflict (``FIGURE frame_cycles``)
+   * - E8
+     - The weight mask is right only if the lane registers the weight in
+       every cycle, one stage after the pixel's samples; one stage off,
+       the falling pixel keeps a non-zero product and the next line's
+       first pixel is lost
+     - low
+     - the plan states the stage (``weight_held`` with the interpolation
+       of the pixel issued a cycle before)
+     - bench run stall, ECO phase (the falling pixel and the next line's
+       first pixel against the model)

@@ -507,6 +507,12 @@ may be written only while ``STATUS`` shows the partition idle.
      - RO, cycles in which a pixel of a line could not issue for want of
        sample data, saturating at 2\ :sup:`32` - 1 and cleared at each
        frame start
+   * - 0x043
+     - ``DELAY_HOLD``
+     - 0
+     - 
+     - bits 7:0, bit c set when channel c is muted (see Geometry limits);
+       writing 1 to a bit clears it, writing 0 leaves it
 
 Here a = 0 to 3 is the angle index and c = 0 to 7 the channel of the
 partition.
@@ -620,6 +626,8 @@ the recorded sample for 0 <= j <= 511 and 0 otherwise.
 Lane. v = x(i) x (16 - f) + x(i+1) x f, 19 bits signed, and
 p = (v x WEIGHT[c]) >>> 6, 20 bits signed.
 
+A muted channel (see Geometry limits) gives p = 0.
+
 Partial sum. ``ps_data`` is the sum of p over the eight channels, 24 bits
 signed. ``ps_line_end`` marks pixel N-1 of each line and ``ps_frame_end``
 pixel N-1 of line L-1.
@@ -679,6 +687,9 @@ Where requests meet
      - leaves ``ring_out`` not done, ``hop`` reduced by 5
    * - a partition's combiner FIFO full
      - cannot happen, since the partition sends only against credits
+   * - a write of 1 to a ``DELAY_HOLD`` bit in the cycle in which the bit
+       is set (see Geometry limits)
+     - the bit stays set
 
 Geometry limits
 ~~~~~~~~~~~~~~~
@@ -698,7 +709,33 @@ ceiling of the square root while:
 
 Under these, a channel's delay grows by at most one sample from one pixel to
 the next, as the fetch unit requires. Outside them the result still follows
-the formulas while no channel's delay decreases within a line. A delay that
-decreases within a line, which only a wrap of R or T can cause, is not
-supported. The partition then waits for a word it has already passed, and
-only a core reset ends the frame.
+the formulas, with one exception. The fetch unit releases every word below
+the first word that the current pixel needs, so a channel whose delay falls
+back behind such a word is muted. For pixel k of a line let i(k) be the
+channel's sample index and W(k) its first word: 0 for i(k) < 0, i(k) div 4
+for 0 <= i(k) <= 511, and 128 for i(k) >= 512. At the first pixel k >= 1 of
+the line with W(k) < W(k-1), the channel is muted, and it stays muted to the
+end of the line. A muted channel gives p = 0 and needs no sample data. At the
+next line start it follows the formulas again. R and T never decrease
+within a line, so only a wrap of R or T makes W fall.
+
+Bit c of ``DELAY_HOLD`` is set when channel c is muted, at the end of the
+first cycle in which the pixel at which it is muted is the head of the issue
+order (the next pixel to issue), so that after the frame it names every
+channel muted in some line since the host last cleared it. The host clears
+bits by writing 1 to them. A clear whose register write falls in that same
+cycle leaves the bit set. A core reset clears the register and a ring reset
+leaves it. The pixel at which a channel is muted may wait one cycle more,
+which ``WAIT_COUNT`` counts.
+
+With muting, every frame completes whatever the geometry registers hold.
+Inside the limits, and when the partition is not still beamforming an
+earlier frame outside them, a frame completes within the frame time given in
+the plan, within 1,600 cycles of the shot's last recorded strobe. Outside
+them a partition with 8 lanes issues every pixel of a frame within
+2,100 + 3,100 L cycles of starting it (101,300 for L = 32), as long as the
+combiner returns its credits. The plan (Frame time) derives the bound.
+
+Release 1.0 has no muting and no ``DELAY_HOLD``. There a delay that falls
+behind a released word leaves the partition waiting for that word, and only
+a core reset ends the frame.

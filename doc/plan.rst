@@ -131,12 +131,73 @@ delay moves by up to 71 sixteenths of a sample. This is done by one shared
 unit per partition (``swb_line_prep``), which prepares the next line's start
 for the eight channels in turn, a coarse and a fine step each, while the
 current line is issued. A line has at least 32 pixels and the preparation
-takes about 20 cycles, so a line starts without waiting for it.
+takes 32 cycles (four a channel), so a line starts without waiting for it.
 
 The transmit delay of a plane wave is linear in the pixel and line indices
 and comes from per-angle start, pixel-step and line-step registers, with one
 tracker per partition. The line step is the per-line transmit term that a
 steered shot needs.
+
+Delay guard
+~~~~~~~~~~~
+
+Release 1.1 adds one delay guard per channel (``swb_delay_guard``) beside
+the delay generator, and the register ``DELAY_HOLD`` (``swb_hold_status``)
+beside the register map. Inside the geometry limits a channel's first word
+W never falls within a line. A wrap of R or T can make it fall, and the
+fetch unit has then released the word that the head pixel needs, since it
+drops every word below the head's first word and never requests one again.
+Release 1.0 waits for that word until a core reset.
+
+The head's ``low_bound`` register holds W of the head pixel as the
+specification defines it (0 below the window, 128 above it). The guard
+copies it every cycle (``previous_bound``) and registers whether an issue,
+and not a line load, moved the head in the last cycle (``stepped``). In the
+first cycle of a head that an issue brought, ``previous_bound`` holds the W
+of the pixel before, and the guard compares the two. All of its inputs are
+registers, so the comparison settles early in the cycle. The channel falls
+(``fell``) when the head's word is lower, ``head_valid`` is set and the
+channel is not muted yet. A fall sets the ``mute`` register, which the next
+line load clears, and the load wins over a fall in the same cycle.
+``head_valid`` keeps the pixel beyond the line out: after the last issue of
+a line the head holds that pixel, but the control unit is then preparing
+or loading the next line, or idle. The decision is therefore taken in the
+first cycle in which the falling pixel is the head, and acts from the next
+cycle. Three things follow from it:
+
+* the channel's ``need_low`` and ``need_high`` reach the fetch unit ANDed
+  with the inverse of ``mute``, so a muted channel is always ready and the
+  falling pixel waits at most one cycle;
+* a per-channel ``pixel_mute`` register, taken at issue like the pixel's
+  fraction (``mute`` or ``fell``), is the mute of the issued pixel. The
+  lane registers the weight in every cycle (``weight_held``), in the same
+  stage in which it registers the interpolation of the pixel issued in the
+  cycle before, and the guard gives it zero while ``pixel_mute`` is set. So
+  the pixel that falls and every later pixel of the line give p = 0 whether
+  or not the falling pixel waited, and the first pixel of the next line is
+  weighted again;
+* ``fell`` sets bit c of ``DELAY_HOLD`` at the end of that first cycle. It
+  is true for one cycle only, since ``mute`` is set from the next, so a
+  second fall in the line sets nothing, and a host clear is lost only when it
+  is written in exactly that cycle, where the set wins.
+
+None of this touches the fetch loop (registered requests, grant, SRAM
+address) or the delay generator's tracker loop, which binds the partition
+(+0.035 ns in run part-v9). ``need_low`` and ``need_high`` leave their head
+registers at the start of the cycle and reach the ready logic well before
+the word comparisons do, so one more gate on them does not lengthen the
+issue path. ``issue`` gains 16 loads (``stepped`` and the enable of
+``pixel_mute`` in each guard), on the nets of its fanout tree that have
+room under the library's fanout limit. The weight is registered in the lane (``weight_held``), so the
+mask adds one gate ahead of that register, whose path starts at a register
+map output. The read of ``DELAY_HOLD`` is ORed into the register map's read
+data, which reads 0 at its address. That adds one gate to the ring read path,
+which had 0.370 ns of slack in run part-v9.
+
+Every 1.0 module keeps its RTL: the guards and the status register are new
+modules, and ``swb_part`` only connects them. The ECO on the routed database
+(see ECO 1) can then add new cells and reconnect a few nets, and leave every
+1.0 cell where it is.
 
 Frame time
 ~~~~~~~~~~
@@ -144,14 +205,29 @@ Frame time
 With 8 lanes a pixel issues every cycle between bank conflicts. A line start
 refills every channel's line registers: four grants a bank for the first
 words, two cycles of read latency and the second words where a pixel needs
-them, about 10 cycles. The frame start adds the first line preparation (about 20
+them, about 10 cycles. The frame start adds the first line preparation (32
 cycles), the partition's pipeline (about 6), the combiner (9), the
-demodulator and the IQ writer, about 40 cycles. A frame of L lines therefore
-takes about 1,024 + 10L + 40 cycles from its last recorded strobe to its
-last IQ pixel, about 1,384 with 32 lines against the bound of 1,600 (the
+demodulator and the IQ writer, about 52 cycles. A frame of L lines therefore
+takes about 1,024 + 10L + 52 cycles from its last recorded strobe to its
+last IQ pixel, about 1,396 with 32 lines against the bound of 1,600 (the
 32-line conflict test measured 1,409 in the sign-off command's bench runs of
 part-v4 and top-v4). With 4 lanes each pixel takes two
 cycles and the bound is 3,200.
+
+Outside the geometry limits a line can take longer, but not without bound.
+An unmuted channel's first word never falls within a line, so its word
+requests rise strictly, at most 128 a line (words 0 to 127), and a line
+takes at most 8 x 128 = 1,024 grants over the two read banks. A cycle in
+which the head cannot issue for want of a word is the cycle of some grant or
+one of the two cycles after it, while the word is read and captured, or the
+cycle after the head moved and the channel's request is formed, or the cycle
+in which a channel is being muted. A line of N pixels therefore takes at
+most N issue cycles and 3 x 1,024 + N + 8 waiting cycles, with two more for
+the line load, which is 2N + 3,082, below 2N + 3,100. The next line's
+preparation (32 cycles) overlaps the line. Over a frame of L lines of
+1,024/L pixels, with the first line's preparation and the frame start, a
+partition issues every pixel within 2,100 + 3,100 L cycles of starting the
+frame. The bound assumes that the combiner returns credits.
 
 Combiner
 ~~~~~~~~
@@ -709,6 +785,59 @@ The staggered taps on three straps are built. The wider spreaders gained
 strip's Metal2 to Metal5 tracks. Sign-off's own figure for the routed top is
 given in IR drop and electromigration.
 
+ECO 1
+-----
+
+Release 1.1 is made on the routed databases of release 1.0, which the
+release's own stages rebuild unchanged. The patched RTL and bench are
+copies under ``build/eco1``, made from ``eco/eco1/rtl.patch`` and
+``eco/eco1/tb.patch``.
+
+The patched RTL is synthesized with the release's settings. The netlist
+patch (``flow/eco1/netlist_patch.py``) flattens both synthesized netlists as
+the floorplan reads them. Every release module keeps its cells, because its
+RTL is unchanged, so the patch is the new modules' cells (471 for the guards
+and the status register, with their buffers dropped as the floorplan drops
+them) and the release input pins whose driver changed (117: the fetch units'
+``need_low`` and ``need_high`` loads, the lanes' ``weight_held`` inputs and
+the ring node's read data bits 7:0). Synthesis numbers cells across the whole
+design, so a release module can map to another but equal netlist
+(``swb_tx_track`` does). It keeps the release's cells, and the sign-off's
+equivalence check compares the result with the new netlist.
+
+``flow/eco1/part_eco.tcl`` then works on the release's final database:
+
+* fill is removed, the new cells are created with scan flops in place of
+  the plain flops, and each pin is joined to its driver's net. A driver that
+  feeds a buffer tree (the clock, the reset, ``scan_en``, ``issue``,
+  ``head_valid``, the line load) is joined at the tree net nearest the new
+  load that has room under the fanout limit of 8, so that a new flop gets a
+  clock leaf of the release's tree;
+* release buffers and hold cells that the reconnection leaves without a load
+  are removed (two hold cells of lane 4 on the old weight path);
+* the flops of each new instance join one clock chain of ``clk`` after the
+  nearest release scan flop, and the chain list is written again;
+* the new cells start at the mean place of the release pins that they meet
+  and are legalized with every release cell locked;
+* slew, capacitance, fanout and hold are repaired on the ECO's nets only,
+  with the release's nets held;
+* the ECO's nets and the release nets that lost a pin are routed again
+  incrementally, antennas are repaired, and fill is placed again.
+
+The release's finish and GDS steps, and its view scripts, then run on the
+ECO's database, and the views take the antenna data of every pin.
+
+The top keeps its cells and wires. Its ECO (``flow/eco1/top_eco.tcl``)
+reads the partition's new views, removes the two clock spine buffers without
+a load (the spine script of 1.0 makes a strip tap for every leaf, and no
+sink went to the taps of leaves 1 and 3), routes the two nets that lost
+their pins again, and places fill again.
+
+Each level has a sign-off configuration of its own (``swb_part_eco1``,
+``swb_eco1``) with the release's limits, a frozen table that holds the
+release database's ports, pins, outline, placement and clock tree, and the
+ECO's own goals for cells added, moved and removed and nets routed again.
+
 Budgets
 -------
 
@@ -728,7 +857,7 @@ Budgets
    * - partition utilization
      - 52% on the routed database
    * - frame completion
-     - about 1,384 cycles with 8 lanes and 32 lines (1,409 measured in
+     - about 1,396 cycles with 8 lanes and 32 lines (1,409 measured in
        the conflict test of runs part-v4 and top-v4), bound 1,600
    * - IR drop
      - 0.8% a level at peak power
