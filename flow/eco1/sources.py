@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Patched copies of the release's RTL and bench for ECO 1.
+
+rtl/ and tb/swb_tb.sv keep the release's content. The patches in eco/eco1/
+are applied to fresh copies, and a file under build/eco1/ is rewritten only
+when its content changes, so the stages that read it rerun only then.
+"""
+
+import filecmp
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+PATCHES = [ROOT / "eco" / "eco1" / "rtl.patch", ROOT / "eco" / "eco1" / "tb.patch"]
+OUT = ROOT / "build" / "eco1"
+
+
+def main():
+    with tempfile.TemporaryDirectory() as scratch:
+        work = Path(scratch)
+        shutil.copytree(ROOT / "rtl", work / "rtl")
+        (work / "tb").mkdir()
+        shutil.copy(ROOT / "tb" / "swb_tb.sv", work / "tb" / "swb_tb.sv")
+        for patch in PATCHES:
+            if not patch.is_file():
+                sys.exit(f"eco1 sources: {patch.relative_to(ROOT)} is missing")
+            if not patch.read_text().strip():
+                continue
+            result = subprocess.run(["patch", "-s", "-p0", "--no-backup-if-mismatch", "-i", str(patch)],
+                                    cwd=work, capture_output=True, text=True)
+            if result.returncode != 0:
+                sys.exit(f"eco1 sources: {patch.relative_to(ROOT)} does not apply\n{result.stdout}{result.stderr}")
+        for folder in ("rtl", "tb"):
+            source, target = work / folder, OUT / folder
+            target.mkdir(parents=True, exist_ok=True)
+            names = {path.name for path in source.iterdir()}
+            for stale in target.iterdir():
+                if stale.name not in names:
+                    stale.unlink()
+            for name in sorted(names):
+                if not (target / name).exists() or not filecmp.cmp(source / name, target / name, shallow=False):
+                    shutil.copy(source / name, target / name)
+                    print(f"eco1 sources: {folder}/{name} written")
+
+
+if __name__ == "__main__":
+    main()
