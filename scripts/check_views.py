@@ -28,6 +28,12 @@ MODES = ("func", "shift")
 # one, so one picosecond holds each view to its own corner.
 TOLERANCE_NS = 0.001
 
+# Antenna areas come from the database exact to 1e-6 um2. A LEF that rounds
+# them may differ by 0.001 um2 or 0.01 % of the area, whichever is larger.
+ANTENNA_TOLERANCE_UM2 = 0.001
+ANTENNA_TOLERANCE_SHARE = 1e-4
+ANTENNA_AREAS = ("ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA", "ANTENNAGATEAREA")
+
 # pins of each level and the edge that the plan gives them, first match wins
 EDGES = {
     "swb": [
@@ -61,8 +67,12 @@ def run(command, log, env=None, timeout=3600):
             raise CannotRun(f"{command[0]} ran over {timeout} s, see {log}")
 
 
+# the build of each level: the release's, or that of an ECO (build/LEVEL_ECO)
+VARIANT = ""
+
+
 def results(level):
-    return ROOT / "build" / level / "flow/results/ihp-sg13g2" / level / "base"
+    return ROOT / "build" / (level + VARIANT) / "flow/results/ihp-sg13g2" / level / "base"
 
 
 DATABASES = {}
@@ -102,12 +112,19 @@ def parse_lef(path):
             macro["size"] = (float(words[1]), float(words[3]))
         elif key == "PIN":
             name = words[1]
-            pin = macro["pins"].setdefault(name, {"direction": None, "use": "SIGNAL", "rects": []})
+            pin = macro["pins"].setdefault(name, {"direction": None, "use": "SIGNAL", "rects": [],
+                                                  "antenna": {}, "model": None})
             section = "pin"
         elif key == "DIRECTION" and pin is not None:
             pin["direction"] = words[1]
         elif key == "USE" and pin is not None:
             pin["use"] = words[1]
+        elif key in ANTENNA_AREAS and pin is not None and section == "pin":
+            if len(words) != 4 or words[2] != "LAYER" or (key, words[3]) in pin["antenna"]:
+                raise CannotRun(f"{where}: {key} without a layer, or twice on one layer")
+            pin["antenna"][(key, words[3])] = float(words[1])
+        elif key == "ANTENNAMODEL" and pin is not None and section == "pin":
+            pin["model"] = words[1]
         elif key == "PORT":
             layer = None
         elif key == "OBS":
@@ -176,7 +193,7 @@ def run_db_facts(level, lef, work, dbu):
     return json.loads(facts_path.read_text())
 
 
-def check_lef(level, handoff, work, report):
+def check_lef(level, handoff, work, report, antenna=False):
     lef = parse_lef(handoff / level / f"{level}.lef")
     dbu = 1000
     facts = run_db_facts(level, lef, work, dbu)
@@ -292,6 +309,60 @@ def check_lef(level, handoff, work, report):
     used = [layer for layer in routing if facts["shapes"].get(layer)]
     report.item(level, "lef obstructions", faults,
                 f"{sum(facts['shapes'].values())} shapes on {len(used)} layers ({used[0]} to {used[-1]}) covered")
+
+    check_antenna(level, lef, handoff, work, report, antenna)
+
+
+def check_antenna(level, lef, handoff, work, report, required):
+    """Antenna data of the signal pins against a fresh reading of the database."""
+    signal = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    if not required and not any(pin["antenna"] for pin in signal.values()):
+        report.item(level, "lef antenna", [], "no antenna statements, and none required of this view")
+        return
+
+    # the same LEF with antenna data written from the database
+    fresh = work / f"{level}_antenna.lef"
+    fresh.unlink(missing_ok=True)
+    command = ["openroad", "-no_init", "-exit", "-python", str(ROOT / "scripts/lef_antenna.py"),
+               str(database(level)), str(handoff / level / f"{level}.lef"), str(fresh)]
+    if level == "swb":
+        part = handoff / "swb_part" / "swb_part.lef"
+        if not part.is_file():
+            raise CannotRun(f"{part} is missing, whose antenna data count beyond the partitions' pins")
+        command += ["--macro", str(part)]
+    log = work / f"{level}_antenna.log"
+    status = run(command, log)
+    if status != 0 or not fresh.is_file():
+        said = [line for line in log.read_text().splitlines() if line.startswith("lef_antenna:")]
+        raise CannotRun(f"the antenna session of {level} failed ({said[-1] if said else 'no message'}), see {log}")
+    expected = parse_lef(fresh)["pins"]
+
+    faults = []
+    largest = {}
+    for name, pin in sorted(signal.items()):
+        want = expected[name]
+        if not pin["antenna"]:
+            faults.append(f"{name} has no antenna statements")
+            continue
+        if pin["model"] != want["model"]:
+            faults.append(f"{name} has ANTENNAMODEL {pin['model']}, expected {want['model']}")
+        for key in sorted(set(want["antenna"]) - set(pin["antenna"])):
+            faults.append(f"{name} lacks {key[0]} LAYER {key[1]}, {want['antenna'][key]:g} um2 in the database")
+        for key in sorted(set(pin["antenna"]) - set(want["antenna"])):
+            faults.append(f"{name} has {key[0]} {pin['antenna'][key]:g} LAYER {key[1]}, which the database does not give")
+        for key in sorted(set(pin["antenna"]) & set(want["antenna"])):
+            ours, theirs = pin["antenna"][key], want["antenna"][key]
+            if abs(ours - theirs) > max(ANTENNA_TOLERANCE_UM2, ANTENNA_TOLERANCE_SHARE * theirs):
+                faults.append(f"{name} {key[0]} LAYER {key[1]} is {ours:g} um2 in the LEF and {theirs:g} um2 "
+                              f"in the database")
+            if ours > largest.get(key[0], (0,))[0]:
+                largest[key[0]] = (ours, name, key[1])
+    names = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diffusion", "ANTENNAPARTIALMETALAREA": "partial metal"}
+    report.item(level, "lef antenna", faults,
+                f"{len(signal)} signal pins with antenna data, within {ANTENNA_TOLERANCE_UM2} um2 or "
+                f"{ANTENNA_TOLERANCE_SHARE:.2%} of the database, largest "
+                + ", ".join(f"{what} {largest[key][0]:g} um2 ({largest[key][1]} {largest[key][2]})"
+                            for key, what in names.items() if key in largest))
 
 
 def describe(shapes, dbu):
@@ -599,9 +670,13 @@ def main():
     parser.add_argument("--mode", choices=MODES, action="append")
     parser.add_argument("--corner", choices=CORNERS, action="append")
     parser.add_argument("--cores", type=int, default=2)
+    parser.add_argument("--antenna", action="store_true", help="every signal pin of a LEF must carry antenna data")
+    parser.add_argument("--variant", default="", help="read build/LEVEL_VARIANT, for an ECO's views")
     parser.add_argument("--odb", action="append", default=[], metavar="LEVEL=PATH",
                         help="a database to hold the level's views to instead of its routed one")
     args = parser.parse_args()
+    global VARIANT
+    VARIANT = f"_{args.variant}" if args.variant else ""
     for item in args.odb:
         level, _, path = item.partition("=")
         DATABASES[level] = Path(path).resolve()
@@ -613,7 +688,7 @@ def main():
     try:
         for level in levels:
             if "lef" in parts:
-                check_lef(level, args.handoff, args.work, report)
+                check_lef(level, args.handoff, args.work, report, args.antenna)
             if "parasitics" in parts:
                 check_parasitics(level, args.handoff, args.work, args.cores, report)
         if "liberty" in parts and "swb" in levels:

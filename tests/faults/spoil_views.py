@@ -38,11 +38,11 @@ for obstruction in list(block.getObstructions()):
 """
 CASES = [
     ("moved pin", "swb",
-     ("swb.lef", r"(PIN smp_data\[5\]\n(?:.*\n){4}\s*RECT\s+\S+ )(\S+)( \S+ )(\S+)",
+     ("swb.lef", r"(PIN smp_data\[5\]\n(?:.*\n)*?\s*RECT\s+\S+ )(\S+)( \S+ )(\S+)",
       lambda m: f"{m[1]}{float(m[2]) + 1.26:.2f}{m[3]}{float(m[4]) + 1.26:.2f}"),
      None, ["--only", "lef"], "smp_data[5] is at Metal5 (1729 1815.93"),
     ("pin off its edge in both the LEF and the database", "swb",
-     ("swb.lef", r"(PIN rd_ready\n(?:.*\n){4}\s*RECT\s+)0 (\S+) 1 ", r"\g<1>2 \2 3 "),
+     ("swb.lef", r"(PIN rd_ready\n(?:.*\n)*?\s*RECT\s+)0 (\S+) 1 ", r"\g<1>2 \2 3 "),
      MOVE_RD_READY, ["--only", "lef"], "is not on the west edge"),
     ("missing notch mark", "swb",
      ("swb.lef", r"    LAYER OVERLAP ;\n      POLYGON [^\n]*\n", ""),
@@ -62,11 +62,21 @@ CASES = [
      ("swb.lef", r"(PIN VDD\n(?:.*\n){4}\s*RECT\s+)30 2134.1 1698 2158.1 ", r"\g<1>30 2284.1 1698 2308.1 "),
      None, ["--only", "lef"], "VDD TopMetal2 (30.0, 2284.1, 1698.0, 2308.1) lies on no strap of VDD"),
     ("supply taps left out", "swb",
-     ("swb.lef", None, str(ROOT / "build/swb/flow/results/ihp-sg13g2/swb/base/swb.lef")),
+     ("swb.lef", None, "{results_swb}/swb.lef"),
      None, ["--only", "lef"], "6 TopMetal2 shapes of VDD in the database are no pin in the LEF"),
     ("unparsed LEF line", "swb_part",
      ("swb_part.lef", r"(  SIZE [^\n]*\n)", r"\g<1>  SITE CoreSite ;\n"),
      None, ["--only", "lef"], "unparsed line: SITE CoreSite"),
+    ("changed antenna gate area", "swb_part",
+     ("swb_part.lef", r"(PIN acq_angle\[0\]\n(?:.*\n)*?\s*ANTENNAGATEAREA )(\S+)",
+      lambda m: f"{m[1]}{float(m[2]) + 0.1:g}"),
+     None, ["--only", "lef", "--antenna"], "acq_angle[0] ANTENNAGATEAREA LAYER Metal4 is 0.2807 um2 in the LEF"),
+    ("missing antenna diffusion area", "swb",
+     ("swb.lef", r"(PIN rd_valid\n(?:.*\n)*?)\s*ANTENNADIFFAREA [^\n]*\n", r"\1"),
+     None, ["--only", "lef", "--antenna"], "rd_valid lacks ANTENNADIFFAREA LAYER"),
+    ("abstract without antenna data", "swb_part",
+     ("swb_part.lef", None, "{results_swb_part}/swb_part_abstract.lef"),
+     None, ["--only", "lef", "--antenna"], "acq_angle[0] has no antenna statements"),
     ("changed arc delay", "swb",
      ("swb_slow.lib", r'(pin\("rd_ready"\)(?:(?!pin\().*\n)*?\s*timing_type : setup_rising;\n'
       r'\s*rise_constraint\(scalar\) \{\n\s*values\(")(-?[\d.]+)',
@@ -76,7 +86,7 @@ CASES = [
      ("swb_fast.lib", None, "swb_slow.lib"),
      None, ["--only", "liberty", "--mode", "func", "--corner", "fast"], "ns in the database (+"),
     ("netlist without the antenna diodes", "swb",
-     ("swb.v", None, str(ROOT / "build/swb/flow/results/ihp-sg13g2/swb/base/6_final.v")),
+     ("swb.v", None, "{results_swb}/6_final.v"),
      None, ["--only", "parasitics"], "nets without parasitics"),
     ("fast parasitics at the typical capacitance", "swb",
      ("swb_fast.spef", None, "swb_typ.spef"),
@@ -106,12 +116,21 @@ def main():
     parser.add_argument("--handoff", type=Path, default=ROOT / "build/handoff")
     parser.add_argument("--work", type=Path, default=ROOT / "build/handoff_work/spoiled")
     parser.add_argument("--case", action="append", help="run only the cases named")
+    parser.add_argument("--antenna", action="store_true", help="views with antenna data, and their cases")
+    parser.add_argument("--variant", default="", help="views of an ECO, built under build/LEVEL_VARIANT")
     args = parser.parse_args()
+    suffix = f"_{args.variant}" if args.variant else ""
+    places = {f"results_{level}": str(ROOT / "build" / (level + suffix) / "flow/results/ihp-sg13g2" / level / "base")
+              for level in ("swb", "swb_part")}
 
     failed = []
     for number, (name, level, view, db_edit, options, message) in enumerate(CASES):
         if args.case and name not in args.case:
             continue
+        if "--antenna" in options and not args.antenna:
+            continue
+        if view and isinstance(view[2], str):
+            view = (view[0], view[1], view[2].format(**places))
         folder = args.work / f"case{number}"
         shutil.rmtree(folder, ignore_errors=True)
         copy = folder / "handoff" / level
@@ -121,10 +140,18 @@ def main():
                 shutil.copy(source, copy / source.name)
             else:
                 (copy / source.name).symlink_to(source.resolve())
+        # the top's antenna data reach into the partition's own LEF
+        if level == "swb":
+            (folder / "handoff/swb_part").mkdir()
+            (folder / "handoff/swb_part/swb_part.lef").symlink_to((args.handoff / "swb_part/swb_part.lef").resolve())
         if view:
             spoil(copy, *view)
         check = [sys.executable, str(ROOT / "scripts/check_views.py"), "--handoff", str(folder / "handoff"),
                  "--work", str(folder / "check"), "--level", level, *options]
+        if args.antenna and "--antenna" not in check:
+            check.append("--antenna")
+        if args.variant:
+            check += ["--variant", args.variant]
         if db_edit:
             odb_copy = folder / "spoiled.odb"
             script = folder / "spoil_db.py"
@@ -132,7 +159,7 @@ def main():
                               "db = odb.dbDatabase.create()\nodb.read_db(db, sys.argv[1])\n"
                               "block = db.getChip().getBlock()\n" + db_edit +
                               "odb.write_db(db, sys.argv[2])\n")
-            source = ROOT / "build" / level / "flow/results/ihp-sg13g2" / level / "base/6_final.odb"
+            source = Path(places[f"results_{level}"]) / "6_final.odb"
             subprocess.run(["openroad", "-no_init", "-exit", "-python", str(script), str(source), str(odb_copy)],
                            check=True, capture_output=True, timeout=1800)
             check += ["--odb", f"{level}={odb_copy}"]
