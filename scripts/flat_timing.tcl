@@ -225,4 +225,70 @@ foreach side {max min} check {setup hold} {
     -fields {slew capacitance fanout} -digits 3 > [file join $out ${mode}_${corner}_$check.rpt]
 }
 
+# setup by endpoint cell
+# A scan lockup latch that borrows reads 0 at its D pin and hides the rest,
+# so the flip-flops' and macros' worst and the latches' paths on to their
+# ports are given beside the setup WNS.
+proc pin_kind {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  set cell [[$pin instance] liberty_cell]
+  if {$cell eq "NULL"} {
+    return ""
+  }
+  if {[get_property $cell is_memory]} {
+    return macro
+  }
+  set roles [lmap arcs [$cell timing_arc_sets] {$arcs role}]
+  if {"Latch D to Q" in $roles || "Latch En to Q" in $roles} {
+    return latch
+  }
+  if {"Reg Clk to Q" in $roles} {
+    return flip-flop
+  }
+  if {"setup" in $roles} {
+    return "clock gate"
+  }
+  if {"recovery" ni $roles} {
+    return unchecked
+  }
+  return ""
+}
+
+array set by_kind {}
+set unknown {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  set start [get_property $end startpoint]
+  set kind [pin_kind $pin]
+
+  # The bound on the resets also ends at antenna diodes and at gate inputs
+  # that case analysis blocks, pins without a timing check.
+  if {$kind eq "" || ($kind eq "unchecked" && ![$end is_path_delay])} {
+    lappend unknown [get_full_name $pin]
+    continue
+  }
+  if {$kind in {flip-flop macro}} {
+    set kind register
+  } elseif {$kind eq "port" && [pin_kind $start] eq "latch"} {
+    set kind latch_port
+  }
+  set slack [get_property $end slack]
+  if {![info exists by_kind($kind)] || $slack < [lindex $by_kind($kind) 0]} {
+    set by_kind($kind) [list $slack [get_full_name $pin] [get_full_name $start] [$end check_role]]
+  }
+}
+if {[llength $unknown]} {
+  fail "[llength $unknown] setup endpoints on no flip-flop, latch, clock gate, macro, port or bounded pin, the first [lindex $unknown 0]"
+}
+foreach kind {register latch_port} label {"flip-flops and macros" "latch to port"} {
+  if {![info exists by_kind($kind)]} {
+    fail "no setup path of kind $label"
+    continue
+  }
+  lassign $by_kind($kind) slack pin start role
+  say [format "%s: worst setup slack %.3f ns, %s from %s (%s)" $label $slack $pin $start $role]
+}
+
 finish
