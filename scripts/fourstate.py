@@ -2,6 +2,7 @@
 """Four-state Icarus simulation of the top level: no control output may be
 unknown once reset has acted, with every data input unknown."""
 
+import argparse
 import json
 import os
 import subprocess
@@ -9,7 +10,6 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "fourstate"
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 
@@ -19,6 +19,11 @@ def fail(message):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="designs/swb.json", help="design description of the top")
+    parser.add_argument("--work", default="build/fourstate")
+    args = parser.parse_args()
+    build = ROOT / args.work
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         fail("PDK_ROOT is not set")
@@ -28,12 +33,12 @@ def main():
         if not model.is_file():
             fail(f"missing model {model}")
 
-    design = json.loads((ROOT / "designs" / "swb.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
     sources = [ROOT / name for name in design["files"]]
     sources += [ROOT / "tests" / "fourstate" / "sg13g2_slgcp_1.v",
                 ROOT / "tests" / "fourstate" / "swb_fourstate_tb.sv"]
-    BUILD.mkdir(parents=True, exist_ok=True)
-    binary = BUILD / "swb_fourstate.vvp"
+    build.mkdir(parents=True, exist_ok=True)
+    binary = build / "swb_fourstate.vvp"
 
     compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "swb_fourstate_tb",
                        "-o", str(binary)] + [str(path) for path in models + sources]
@@ -41,7 +46,7 @@ def main():
         result = subprocess.run(compile_command, capture_output=True, text=True, timeout=600)
     except (OSError, subprocess.TimeoutExpired) as error:
         fail(f"iverilog did not run: {error}")
-    (BUILD / "compile.log").write_text(result.stdout + result.stderr)
+    (build / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         print(result.stderr[-3000:])
         fail("iverilog failed")
@@ -50,13 +55,13 @@ def main():
         result = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=1200)
     except (OSError, subprocess.TimeoutExpired) as error:
         fail(f"vvp did not finish: {error}")
-    (BUILD / "run.log").write_text(result.stdout + result.stderr)
+    (build / "run.log").write_text(result.stdout + result.stderr)
     lines = [line for line in result.stdout.splitlines() if line.strip()]
     for line in lines[-8:]:
         print(line)
     verdicts = [line.strip() for line in lines if line.startswith("FOURSTATE")]
     if result.returncode != 0 or verdicts != ["FOURSTATE PASS"]:
-        fail("see build/fourstate/run.log")
+        fail(f"see {args.work}/run.log")
 
 
 if __name__ == "__main__":
