@@ -300,17 +300,56 @@ def transmit_delays(part, angle):
 
 # partition datapath
 
-def partial_sums(part, window, receive, transmit):
+def first_word(tau):
+    """First word of the window that a delay tau needs, 128 beyond sample 511."""
+    index = tau >> 4
+    return 0 if index < 0 else min(index, WINDOW) >> 2
+
+
+def muted_from(receive, transmit):
+    """First muted pixel of every channel in every line, indexed [line][channel], None where the
+    channel is not muted in that line."""
+    result = []
+    for line, rows in enumerate(receive):
+        first = [None] * CHANNELS
+        previous = None
+        for pixel, radii in enumerate(rows):
+            words = [first_word(signed(transmit[line][pixel] + radius, 17)) for radius in radii]
+            if previous is not None:
+                for channel in range(CHANNELS):
+                    if first[channel] is None and words[channel] < previous[channel]:
+                        first[channel] = pixel
+            previous = words
+        result.append(first)
+    return result
+
+
+def hold_bits(muted):
+    """DELAY_HOLD bits that one frame sets."""
+    bits = 0
+    for first in muted:
+        for channel, pixel in enumerate(first):
+            if pixel is not None:
+                bits |= 1 << channel
+    return bits
+
+
+def partial_sums(part, window, receive, transmit, muted=None):
     """ps_data of every pixel of a frame in issue order.
 
     window holds the 512 recorded samples of each of the eight channels.
     """
+    if muted is None:
+        muted = muted_from(receive, transmit)
     weights = [unsigned(part.get(WEIGHT + channel, 0), 8) for channel in range(CHANNELS)]
     sums = []
     for line, rows in enumerate(receive):
         for pixel, radii in enumerate(rows):
             total = 0
             for channel in range(CHANNELS):
+                first = muted[line][channel]
+                if first is not None and pixel >= first:
+                    continue
                 tau = signed(transmit[line][pixel] + radii[channel], 17)
                 index = tau >> 4
                 fraction = tau & 15
@@ -376,12 +415,23 @@ class Beamformer:
         self.lines = line_count(parts[0])
         self.receive = [receive_delays(part) for part in parts]
         self.transmit = {}
+        self.muted = {}
 
     def transmit_for(self, partition, angle):
         key = (partition, angle)
         if key not in self.transmit:
             self.transmit[key] = transmit_delays(self.parts[partition], angle)
         return self.transmit[key]
+
+    def muted_for(self, partition, angle):
+        key = (partition, angle)
+        if key not in self.muted:
+            self.muted[key] = muted_from(self.receive[partition], self.transmit_for(partition, angle))
+        return self.muted[key]
+
+    def holds(self, angle):
+        """DELAY_HOLD bits that a frame of this angle sets in each partition."""
+        return [hold_bits(self.muted_for(partition, angle)) for partition in range(len(self.parts))]
 
     def combined(self, seed, first, angle):
         total = [0] * FRAME_PIXELS
@@ -390,7 +440,7 @@ class Beamformer:
             window = [[rf_sample(seed, first + sample, CHANNELS * partition + channel)
                        for sample in range(WINDOW)] for channel in range(CHANNELS)]
             sums = partial_sums(part, window, self.receive[partition],
-                                self.transmit_for(partition, angle))
+                                self.transmit_for(partition, angle), self.muted_for(partition, angle))
             for pixel, value in enumerate(sums):
                 total[pixel] += value
             markers.append(line_count(part))
@@ -470,10 +520,13 @@ class Result:
     frames: list
     words: list
     receive: list
+    holds: list
+    beamformer: Beamformer
 
 
 def run(top, parts, seed, free_delay=FREE_DELAY):
     plan = schedule(top, free_delay)
     beamformer = Beamformer(top, parts)
     words = [beamformer.frame(seed, frame.first, frame.angle) for frame in plan.frames]
-    return Result(plan, plan.frames, words, beamformer.receive)
+    holds = [beamformer.holds(frame.angle) for frame in plan.frames]
+    return Result(plan, plan.frames, words, beamformer.receive, holds, beamformer)
