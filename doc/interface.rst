@@ -723,8 +723,8 @@ Bit c of ``DELAY_HOLD`` is set when channel c is muted, at the end of the
 first cycle in which the pixel at which it is muted is the head of the issue
 order (the next pixel to issue), so that after the frame it names every
 channel muted in some line since the host last cleared it. The host clears
-bits by writing 1 to them. A clear whose register write falls in that same
-cycle leaves the bit set. A core reset clears the register and a ring reset
+bits by writing 1 to them, at any time, beamforming or not. A clear whose
+register write falls in that same cycle leaves the bit set. A core reset clears the register and a ring reset
 leaves it. The pixel at which a channel is muted may wait one cycle more,
 which ``WAIT_COUNT`` counts.
 

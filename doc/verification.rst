@@ -230,6 +230,63 @@ fetched, which the steep case of the limits run provides.
        partition by 256; prints ``FIGURE frame_cycles N`` and fails above
        the bound of the stall run
 
+ECO 1 phases
+------------
+
+Release 1.1 runs the bench of release 1.0 with phases appended to four of
+its runs (``eco/eco1/tb.patch``), so the runs stay twelve and the 1.0 part of
+each is unchanged. The 1.0 bench itself also passes on the ECO's RTL. Each
+phase starts after a core reset, reads ``DELAY_HOLD`` as 0 after the 1.0
+frames, compares every IQ word with the model and reads ``DELAY_HOLD`` over
+the ring after each frame, against the bits the model predicts
+(``hold.hex`` beside each case, one word a frame, partition p in bits 8p+7
+to 8p).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run, case
+     - what the phase checks
+   * - limits, ``mute``
+     - 16 lines, three back-to-back shots (angles 0, 1, 0) with both halves
+       in use. Partitions 0 and 1 fall in every channel, at pixel 1 and at
+       pixel 63 of a line, on the first and the last line, two channels of
+       one bank on the same pixel. Angle 0 shows the samples after the wrap
+       and angle 1 those before it, so a mute one pixel early or late
+       changes the IQ. Partition 2 mutes two channels that share banks with
+       channels inside the limits. Partition 3 wraps T at angle 0 only, so
+       its frame at angle 1 follows a muted one. ``DELAY_HOLD`` is cleared
+       by writing 1 after each frame and read again as 0; writing 0 leaves
+       the bits, a ring reset leaves them and a core reset clears them
+   * - resets, ``mute``
+     - a ring reset 600 cycles into a muting frame, after which the frame
+       still matches the model and the bits of the falls before the reset
+       stay set; a core reset 600 cycles into another, after which
+       ``DELAY_HOLD`` reads 0 and no word of that frame is read out; then a
+       whole ``mute`` case again
+   * - far, ``mute/sweep``
+     - channels 0 to 6 of partition 0 fall on pixels 1 to 7 of line 0 and
+       again at pixel 127, channel 7 only at pixel 127. The IQ shows
+       channels 0 to 6 muted between their falls, and clears between the
+       falls leave bits 0 to 6 clear while bit 7 is set, so a second fall in
+       a line sets nothing. One clear a frame is swept in steps under one
+       ``clk`` period across the falls (23 frames): each bit goes from set
+       to clear once as the clear comes later, and the bits of one frame
+       form a thermometer in the order of the falls
+   * - stall, ``mute/steep``
+     - 32 lines, every channel crossing the window at 16 samples a pixel and
+       muted near each line's end; prints ``FIGURE mute_frame_cycles N``,
+       from the last recorded strobe to the first read-out word, and fails
+       above the bound of 2,100 + 3,100 L cycles
+
+The sweep cannot see the cycle in which a clear is performed or a bit is
+set, so it shows that no clear that arrives before a fall loses it, but not
+which of the two wins in the same cycle. That rule rests on the RTL
+(``swb_hold_status``) and its mutants. Run on the RTL of release 1.0, the
+phases of the limits, far and resets runs end at the watchdog and the stall
+phase reads ``DELAY_HOLD`` as 0.
+
 Mutants
 -------
 
