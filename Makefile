@@ -18,6 +18,8 @@ $(shell test -L build && mkdir -p "$$(readlink -m build)")
 help:
 	@echo "targets: LEVEL-STAGE for LEVEL in $(LEVELS) and STAGE in $(STAGES)"
 	@echo "         ci ci-signoff ci-flow ci-early check-floorplan swb_part-image clean-LEVEL"
+	@echo "         release 1.1: signoff handoff own-checks, LEVEL-STAGE for LEVEL in $(ECO1_LEVELS) and STAGE in $(ECO1_STAGES)"
+	@echo "         release 1.0: signoff-1.0 handoff-1.0 own-checks-1.0"
 FORCE:
 
 # flow invocation
@@ -144,11 +146,13 @@ $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf build/$(level)))
 .PHONY: $(addprefix clean-,$(LEVELS))
 
 # CI
-# The checks of the RTL and benches run for both levels side by side. The
-# partition is then built through placement, and the early sign-off judges
-# its constraints on the placed database and the top's on its synthesized
-# netlist, which needs the partition's views.
+# The checks of the RTL and benches run for both levels side by side, and
+# the lock, design and bench checks of ECO 1's configurations after them.
+# The partition is then built through placement, and the early sign-off
+# judges its constraints on the placed database and the top's on its
+# synthesized netlist, which needs the partition's views.
 CI_CHECKS = lock,design,bench,coverage,mutants
+CI_ECO1_CHECKS = lock,design,bench
 
 .PHONY: ci ci-signoff ci-flow ci-early
 ci: ci-signoff ci-flow ci-early check-floorplan check-fourstate
@@ -161,6 +165,14 @@ ci-signoff:
 	  > build/ci/swb.log 2>&1 & top=$$!; \
 	wait $$part; part_status=$$?; wait $$top; top_status=$$?; \
 	cat build/ci/swb_part.log build/ci/swb.log; \
+	test $$part_status -eq 0 && test $$top_status -eq 0
+	$(PYTHON) flow/eco1/sources.py
+	signoff run signoff/swb_part_eco1.toml --only $(CI_ECO1_CHECKS) -j 6 --out build/ci/swb_part_eco1 \
+	  > build/ci/swb_part_eco1.log 2>&1 & part=$$!; \
+	signoff run signoff/swb_eco1.toml --only $(CI_ECO1_CHECKS) -j 6 --out build/ci/swb_eco1 \
+	  > build/ci/swb_eco1.log 2>&1 & top=$$!; \
+	wait $$part; part_status=$$?; wait $$top; top_status=$$?; \
+	cat build/ci/swb_part_eco1.log build/ci/swb_eco1.log; \
 	test $$part_status -eq 0 && test $$top_status -eq 0
 
 ci-flow: build/swb_part/stamps/gpl.done
@@ -194,8 +206,8 @@ swb_part-image: build/swb_part/stamps/place.done
 # hand-off views of a level, from its signed-off database: GDS, LEF,
 # Liberty of each mode at each corner, netlists, SPEF of each extraction
 # corner and the constraints of each mode as plain SDC
-HANDOFF = build/handoff
-HANDOFF_WORK = build/handoff_work
+HANDOFF = build/handoff-1.0
+HANDOFF_WORK = build/handoff_work-1.0
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -237,18 +249,18 @@ $(1)-handoff: build/$(1)/stamps/views.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
-.PHONY: handoff
-handoff: swb_part-handoff swb-handoff
+.PHONY: handoff-1.0
+handoff-1.0: swb_part-handoff swb-handoff
 
 # Each level's views are held to its routed database: the LEF's outline,
 # pins and obstructions, the netlist against each corner's SPEF, and the
 # top's Liberty arcs at every corner of both modes.
-.PHONY: check-views check-views-spoiled
-check-views: build/swb_part/stamps/views.done build/swb/stamps/views.done
+.PHONY: check-views-1.0 check-views-spoiled-1.0
+check-views-1.0: build/swb_part/stamps/views.done build/swb/stamps/views.done
 	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/check_views
 
 # every part of the check must fail once on a spoiled view
-check-views-spoiled: build/swb_part/stamps/views.done build/swb/stamps/views.done
+check-views-spoiled-1.0: build/swb_part/stamps/views.done build/swb/stamps/views.done
 	$(PYTHON) tests/faults/spoil_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/spoiled
 
 # no control output unknown after reset, in a four-state simulation
@@ -256,24 +268,24 @@ check-views-spoiled: build/swb_part/stamps/views.done build/swb/stamps/views.don
 check-fourstate:
 	$(PYTHON) scripts/fourstate.py
 
-# Whole sign-off: both levels from the checkout to GDS with their hand-off
-# views, the command at each level, then the project's own checks. Every step
-# runs, and the target fails if any did. The partition's sign-off runs while
-# the top is built, and the top's sign-off waits for it, because the top's IR
-# check reads the partition's power from that run. Items still open are listed
-# in signoff/pending.
+# Sign-off of release 1.0: both levels from the checkout to GDS with their
+# hand-off views, the command at each level, then the project's own checks.
+# Every step runs, and the target fails if any did. The partition's sign-off
+# runs while the top is built, and the top's sign-off waits for it, because
+# the top's IR check reads the partition's power from that run. Release 1.1
+# (make signoff) is in flow/eco1/eco1.mk.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-swb_part signoff-swb own-checks
-signoff: swb_part-handoff
+.PHONY: signoff-1.0 signoff-swb_part signoff-swb own-checks-1.0
+signoff-1.0: swb_part-handoff
 	status=0; \
 	$(MAKE) --no-print-directory swb-handoff > build/swb_flow.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory signoff-swb_part || status=1; \
 	wait $$top || { status=1; cat build/swb_flow.log; }; \
 	tail -n 20 build/swb_flow.log; \
 	$(MAKE) --no-print-directory signoff-swb || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-1.0 || status=1; \
 	exit $$status
 
 signoff-swb_part: swb_part-handoff
@@ -284,8 +296,8 @@ signoff-swb: swb-handoff
 
 # the project's own checks, each of which fails on a missing input
 OWN_CHECKS = check-scan-swb_part check-scan-swb check-fourstate check-flat-timing \
-  check-utilization check-power-margin check-views check-antenna-strict
-own-checks: $(OWN_CHECKS)
+  check-utilization check-power-margin check-views-1.0 check-antenna-strict
+own-checks-1.0: $(OWN_CHECKS)
 .PHONY: $(OWN_CHECKS)
 
 # shift through every chain of each level's final netlist
@@ -338,3 +350,4 @@ power-report:
 	  --out doc/power.rst --picture doc/power_vdd_drop.png
 
 -include flow/swb/swb.mk
+include flow/eco1/eco1.mk
