@@ -300,6 +300,20 @@ head that stays live between frames. The surviving mutants below change no
 port behaviour that the specification (Interface) defines, for the reasons
 given. Lines are those of the RTL in which they were drawn.
 
+For release 1.1 the check ran on the ECO's RTL with its bench at the
+command's own draw and at two more (``--seed 2`` and ``--seed 3``), so that
+more mutants fall in the new guard and status logic. Of the ten drawn there,
+nine were caught and one survived, the muted weight given below. The two
+extra draws also left survivors in the release's own logic that the standard
+draw does not hold: with ``--seed 2`` a never-taken arm of
+``penultimate_line``, bit 7 of a fetch request word stuck at 0 and
+``penultimate_line`` stuck in ``prep_line``; with ``--seed 3`` bit 2 of
+``line`` stuck at 0 in ``penultimate_line``, bit 7 of a request word
+inverted, bit 15 of the partition's ``FRAME_COUNT`` stuck at 0, the line
+preparation's start stuck at 0 in its channel count, and a ring node
+synchronizer stage without reset. They were not analysed in this release
+and stand as open.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -334,6 +348,24 @@ given. Lines are those of the RTL in which they were drawn.
        ``WAIT_COUNT`` can change in that cycle, and the specification does
        not give the cycle in which a read samples its register, which lies
        behind the synchronizers of the handshake.
+   * - ``swb_delay_guard.sv`` line 66 (release 1.1), the muted weight 1
+       in place of 0 (drawn with ``--seed 2``)
+     - The weight mask acts only on a pixel whose ``pixel_mute`` is set.
+       Once ``mute`` is set, ``need_low`` and ``need_high`` are 0, so the
+       fetch unit gives the lane zero samples and the product is 0 for any
+       weight. The mask alone acts only when the falling pixel issues in its
+       first cycle as head, before ``mute``. A pixel that needs a word then
+       cannot issue: the word lies below the previous head's first word, so
+       the fetch unit dropped it while that head waited, and it cannot be in
+       flight, because words are requested in order and the previous head
+       issued with a higher word already held. A pixel that needs no word
+       (below or above the window) has zero samples. The one way round this
+       would be a word still in flight under a head above the window, which
+       needs the index to rise from inside the window to above 1,500 samples
+       within three pixels (a fall back into the window is a wrap of R, 1,024
+       samples), against at most 16.5 samples a pixel. The mask is kept
+       as built, as a guard should the fetch order change; its mutants are
+       not visible at the ports
    * - ``swb_fetch.sv`` line 235, ``flush`` inverted in the request of one
        channel of fetch group 0
      - The channel then also requests in IDLE, START and PREPARE, and not in

@@ -1,4 +1,5 @@
-# klayout -zz -r scripts/part_layout_image.py -rd odb=ODB -rd out=PNG
+# klayout -zz -r scripts/part_layout_image.py -rd odb=ODB -rd out=PNG [-rd start=ODB]
+# With start, the cells that the start database lacks (an ECO's) are marked.
 import os
 import sys
 
@@ -8,6 +9,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_database  # noqa: E402
 
 design = read_database(odb)
+start_names = None
+if "start" in globals() and start:
+    start_names = {inst[0] for inst in read_database(start)["insts"]}
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("swb_part")
@@ -17,6 +21,7 @@ styles = {
     "blockage": (0xd98c4a, 0xd98c4a, 2),
     "cells": (0x2e7d32, 0x2e7d32, 0),
     "pins": (0xc62828, 0xc62828, 0),
+    "added": (0x1565c0, 0x1565c0, 0),
 }
 indexes = {name: layout.layer(number, 0) for number, name in enumerate(styles)}
 
@@ -31,7 +36,10 @@ for name, master, kind, orient, status, rect in design["insts"]:
     if kind == "BLOCK":
         add("banks", rect)
     elif kind == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
-        add("cells", rect)
+        if start_names is not None and name not in start_names:
+            add("added", rect, 4.0)
+        else:
+            add("cells", rect)
 for rect in design["blockages"]:
     add("blockage", rect)
 for name, sig, layer, rect in design["pins"]:

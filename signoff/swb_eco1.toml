@@ -42,11 +42,11 @@ max = 2
 figure = "nets_rerouted"
 max = 2
 
-# The kit's extra rules ran over two hours a deck on one core on the top's
-# GDS (run top-r4), so they are left out here as a release of this size
-# leaves them out. The partition's own run keeps them.
+# The kit's extra rules take over two hours a deck on one core on the top's
+# GDS. A record run of 1.1 runs them; a release run of this size leaves them
+# out, as the command does for every design of over 10,000 cells.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
