@@ -85,6 +85,7 @@ foreach cell [dict get $patch cells] {
     eco_error "no master $master_name for $name"
   }
   set new_cell_names($name) 1
+  set cell_pins([new_name $name]) [dict get $cell pins]
   set inst [odb::dbInst_create $block $master [new_name $name]]
   if {$inst eq "NULL"} {
     eco_error "cannot create $name"
@@ -227,6 +228,61 @@ for {set round 0} {$round < 20} {incr round} {
     }
   }
 }
+# A new gate that drives release logic sits at its release loads, and a new
+# register that drives such a gate sits beside it, at twice the library's
+# smallest drive. The guard's mute register reaches the fetch units' ready
+# logic through one gate. Placed at the mean of all its pins, between the
+# delay generator, the fetch unit and the lanes, its net read 155 fF and
+# 1.0 ns once routed, and its path into the issue logic missed setup by
+# 0.63 ns (run part-eco1-t2), where placement had read it as met.
+array set release_loads {}
+foreach item [dict get $patch reconnect] {
+  set driver [dict get $item driver]
+  if {[info exists new_nets($driver)]} {
+    set owner [new_name [string range $driver 0 [expr {[string last / $driver] - 1}]]]
+    set inst [$block findInst [db_name [dict get $item inst]]]
+    lappend release_loads($owner) [term_xy [$inst findITerm [dict get $item pin]]]
+  }
+}
+set stronger {sg13g2_nor2b_1 sg13g2_nor2b_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+array set flop_targets {}
+set moved_drivers 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![info exists release_loads($name)] || ![dict exists $stronger $master]} {
+    continue
+  }
+  set points $release_loads($name)
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set place($name) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  $inst swapMaster [$db findMaster [dict get $stronger $master]]
+  incr moved_drivers
+  dict for {pin info} $cell_pins($name) {
+    if {![dict exists $info driver] || ![info exists new_nets([dict get $info driver])]} {
+      continue
+    }
+    set driver [dict get $info driver]
+    set source [new_name [string range $driver 0 [expr {[string last / $driver] - 1}]]]
+    if {[lsearch -exact [lmap flop $new_flops {$flop getName}] $source] >= 0} {
+      lappend flop_targets($source) $place($name)
+    }
+  }
+}
+foreach inst $new_flops {
+  set name [$inst getName]
+  if {![info exists flop_targets($name)]} {
+    continue
+  }
+  set points $flop_targets($name)
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set place($name) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  $inst swapMaster [$db findMaster [dict get $stronger [[$inst getMaster] getName]]]
+}
+puts "eco1: $moved_drivers gates placed at their release loads, [array size flop_targets] registers beside them"
+
 foreach inst $new_cells {
   $inst setLocation {*}$place([$inst getName])
   $inst setPlacementStatus PLACED
@@ -510,7 +566,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # The repairs see only the ECO's nets. The release's own nets, which its
-# sign-off passed, keep their buffering.
+# sign-off passed, keep their buffering. The setup repair, which cannot keep
+# to such nets (ODB-0372, run part-eco1-t3), is left out: the ECO's
+# placement rule above keeps its paths short.
 set kept {}
 set changed [eco_nets]
 foreach net [$block getNets] {
@@ -522,6 +580,8 @@ foreach net [$block getNets] {
 puts "eco1: repairs on [dict size $changed] nets, [llength $kept] release nets kept"
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+report_worst_slack -max
+report_worst_slack -min
 foreach net $kept {
   $net setDoNotTouch 0
 }
