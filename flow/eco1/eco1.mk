@@ -104,7 +104,10 @@ eco1_eco_command_swb_part_eco1 = \
     ECO_EXTRACT_INPUT=5_route.odb ECO_EXTRACT_STEM=5_eco1_output RUN_LOG_NAME_STEM=5_eco1_output
 
 eco1_final_command_swb_part_eco1 = $(call orfs_eco1,swb_part_eco1) do-finish
-eco1_gds_command_swb_part_eco1 = $(call orfs_eco1,swb_part_eco1) do-gds
+# The GDS step reads every LEF in the results folder, so the views of an
+# earlier run, which define the level's own macro, are removed first.
+eco1_gds_command_swb_part_eco1 = rm -f $(R_PART_ECO1)/swb_part.lef $(R_PART_ECO1)/swb_part_abstract.lef && \
+  $(call orfs_eco1,swb_part_eco1) do-gds
 
 # the views as the release writes them, then the antenna data on every pin
 eco1_views_run = mkdir -p $(CURDIR)/$(eco1_results_$(1)) && for corner in fast typ slow; do \
@@ -129,7 +132,8 @@ eco1_eco_command_swb_eco1 = \
   $(eco1_top_run) RUN_SCRIPT=$(CURDIR)/flow/eco1/top_eco.tcl ECO1_START=5_eco1_start.odb \
     FLOW_SDC=$(CURDIR)/constraints/swb_func.sdc RUN_LOG_NAME_STEM=5_eco1
 eco1_final_command_swb_eco1 = $(call orfs_eco1,swb_eco1) do-finish
-eco1_gds_command_swb_eco1 = $(call orfs_eco1,swb_eco1) do-gds
+eco1_gds_command_swb_eco1 = rm -f $(R_TOP_ECO1)/swb.lef $(R_TOP_ECO1)/swb_abstract.lef && \
+  $(call orfs_eco1,swb_eco1) do-gds
 eco1_views_command_swb_eco1 = $(call eco1_views_run,swb_eco1) && \
   mv $(R_TOP_ECO1)/swb.lef $(R_TOP_ECO1)/swb_abstract.lef && \
   openroad -no_init -exit -python scripts/lef_antenna.py $(R_TOP_ECO1)/6_final.odb \
