@@ -78,6 +78,11 @@ def results(level):
 DATABASES = {}
 
 
+def flow_config(level):
+    """the flow settings of the level's build, the release's or an ECO's"""
+    return ROOT / "flow" / level / (f"{VARIANT.lstrip('_')}.mk" if VARIANT else "config.mk")
+
+
 def database(level):
     return DATABASES.get(level, results(level) / "6_final.odb")
 
@@ -517,7 +522,7 @@ def run_timing(level, mode, corner, handoff, work, cores):
         raise CannotRun(f"{spef} is missing")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     command = ["make", "--no-print-directory", "-f", f"{flow_home}/Makefile",
-               f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk", f"WORK_HOME={ROOT}/build/{level}/flow",
+               f"DESIGN_CONFIG={flow_config(level)}", f"WORK_HOME={ROOT}/build/{level}{VARIANT}/flow",
                f"NUM_CORES={cores}", "run", f"RUN_SCRIPT={ROOT}/scripts/check_views_timing.tcl",
                f"LOG_DIR={work}", f"RUN_LOG_NAME_STEM={level}_{mode}_{corner}", f"CORNERS={corner}",
                f"VIEWS_CHECK_ODB={database(level)}", f"VIEWS_CHECK_SPEF={spef}",
@@ -626,7 +631,7 @@ def check_parasitics(level, handoff, work, cores, report):
     out.unlink(missing_ok=True)
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     command = ["make", "--no-print-directory", "-f", f"{flow_home}/Makefile",
-               f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk", f"WORK_HOME={ROOT}/build/{level}/flow",
+               f"DESIGN_CONFIG={flow_config(level)}", f"WORK_HOME={ROOT}/build/{level}{VARIANT}/flow",
                f"NUM_CORES={cores}", "run", f"RUN_SCRIPT={ROOT}/scripts/check_views_parasitics.tcl",
                f"LOG_DIR={work}", f"RUN_LOG_NAME_STEM={level}_parasitics", "CORNERS=typ",
                f"VIEWS_CHECK_NETLIST={netlist}", f"VIEWS_CHECK_SPEFS={' '.join(map(str, spefs))}",

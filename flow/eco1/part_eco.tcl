@@ -242,6 +242,9 @@ foreach item [dict get $patch reconnect] {
     set owner [new_name [string range $driver 0 [expr {[string last / $driver] - 1}]]]
     set inst [$block findInst [db_name [dict get $item inst]]]
     lappend release_loads($owner) [term_xy [$inst findITerm [dict get $item pin]]]
+    if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+      set feeds_logic($owner) 1
+    }
   }
 }
 set stronger {sg13g2_nor2b_1 sg13g2_nor2b_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
@@ -259,6 +262,11 @@ foreach inst $new_cells {
   set place($name) [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   $inst swapMaster [$db findMaster [dict get $stronger $master]]
   incr moved_drivers
+  # A gate whose release loads are registers has the whole cycle, and its
+  # register stays with the logic ahead of it.
+  if {![info exists feeds_logic($name)]} {
+    continue
+  }
   dict for {pin info} $cell_pins($name) {
     if {![dict exists $info driver] || ![info exists new_nets([dict get $info driver])]} {
       continue
@@ -355,6 +363,7 @@ proc join_net {net xy} {
 # release nets that lose a pin are routed again too
 set left_nets {}
 set joined_count 0
+set shared {}
 foreach connection $connections {
   lassign $connection name pin driver
   set inst [$block findInst [cell_name $name]]
@@ -369,6 +378,13 @@ foreach connection $connections {
     dict set left_nets [[$term getNet] getName] 1
   }
   set net [driver_net $driver]
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  if {![info exists new_nets($driver)] && [llength [tree_nets $net]] > 1 && [$net getSigType] ne "CLOCK"} {
+    dict lappend shared [$net getName] $term
+    continue
+  }
   if {![info exists new_nets($driver)]} {
     set target [join_net $net [term_xy $term]]
     if {$target ne $net} {
@@ -376,10 +392,52 @@ foreach connection $connections {
     }
     set net $target
   }
-  if {[$term getNet] ne "NULL"} {
-    $term disconnect
-  }
   $term connect $net
+}
+
+# The new loads of a signal that feeds a buffer tree (issue, the line load,
+# head_valid, the reset), four or more, hang on one new buffer beside the tree's root
+# driver, whose own wire then carries them. Joined at the tree's leaves, 16
+# of them slowed the release's chains of buf_1 by up to 0.3 ns, and the issue
+# path to the fetch units' line registers and the delay generators missed
+# setup by 0.10 ns (run part-eco1-t4). The buffer's small input keeps the
+# root driver's load as it was.
+set broadcast_count 0
+dict for {name terms} $shared {
+  set net [$block findNet $name]
+  # a few loads join the tree's nearest leaf with room
+  if {[llength $terms] < 4} {
+    foreach term $terms {
+      $term connect [join_net $net [term_xy $term]]
+      incr joined_count
+    }
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco1_broadcast_[incr broadcast_count]]
+  set out [odb::dbNet_create $block eco1_broadcast_[set broadcast_count]_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  foreach term $terms {
+    $term connect $out
+  }
+  set root_driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set root_driver $term
+    }
+  }
+  if {$root_driver eq ""} {
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set root_xy [list [$box xMin] [$box yMin]]
+    }
+  } else {
+    set root_xy [term_xy $root_driver]
+  }
+  $buffer setLocation {*}$root_xy
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  puts "eco1: [llength $terms] new loads of $name behind [$buffer getName]"
 }
 puts "eco1: [llength $new_cells] new cells, $removed_count removed, [llength $reconnected] release pins reconnected, $joined_count loads joined at a tree net"
 
