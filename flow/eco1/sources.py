@@ -6,6 +6,7 @@ are applied to fresh copies, and a file under build/eco1/ is rewritten only
 when its content changes, so the stages that read it rerun only then.
 """
 
+import argparse
 import filecmp
 import shutil
 import subprocess
@@ -14,26 +15,28 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-PATCHES = [ROOT / "eco" / "eco1" / "rtl.patch", ROOT / "eco" / "eco1" / "tb.patch"]
+PATCHES = {"rtl": ROOT / "eco" / "eco1" / "rtl.patch", "tb": ROOT / "eco" / "eco1" / "tb.patch"}
 OUT = ROOT / "build" / "eco1"
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", choices=sorted(PATCHES), help="the RTL or the bench alone")
+    args = parser.parse_args()
+    folders = [args.only] if args.only else sorted(PATCHES)
     with tempfile.TemporaryDirectory() as scratch:
         work = Path(scratch)
         shutil.copytree(ROOT / "rtl", work / "rtl")
         (work / "tb").mkdir()
         shutil.copy(ROOT / "tb" / "swb_tb.sv", work / "tb" / "swb_tb.sv")
-        for patch in PATCHES:
+        for patch in (PATCHES[folder] for folder in folders):
             if not patch.is_file():
                 sys.exit(f"eco1 sources: {patch.relative_to(ROOT)} is missing")
-            if not patch.read_text().strip():
-                continue
             result = subprocess.run(["patch", "-s", "-p0", "--no-backup-if-mismatch", "-i", str(patch)],
                                     cwd=work, capture_output=True, text=True)
             if result.returncode != 0:
                 sys.exit(f"eco1 sources: {patch.relative_to(ROOT)} does not apply\n{result.stdout}{result.stderr}")
-        for folder in ("rtl", "tb"):
+        for folder in folders:
             source, target = work / folder, OUT / folder
             target.mkdir(parents=True, exist_ok=True)
             names = {path.name for path in source.iterdir()}
