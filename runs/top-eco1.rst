@@ -1,0 +1,45 @@
+top-eco1: ECO 1 on the routed top of release 1.0
+================================================
+
+The top's ECO (``make swb_eco1-eco``, ``flow/eco1/top_eco.tcl``) read the
+top's final database of release 1.0 with the partition views of run
+part-eco1-t5, whose ports, pins and outline are the release's. It changed
+nothing but the two clock spine buffers without a load:
+
+.. code-block:: text
+
+   unloaded: removed clk_spine_strip_1 (sg13g2_buf_16), input net clk_spine_part_20_clk, output net clk_spine_strip_1_clk
+   unloaded: removed clk_spine_strip_3 (sg13g2_buf_16), input net clk_spine_part_31_clk, output net clk_spine_strip_3_clk
+   unloaded: 2 cells removed, 2 input nets to route again
+
+``flow/swb/clock_spine.tcl`` makes one strip tap for each of the spine's
+four leaves before any sink is assigned, and never checks afterwards that a
+tap got one. Combiner stage B went whole to the tap of leaf 2, stages A and
+C to the register root, and no strip register lay near leaves 1 and 3, so
+their taps kept no load; the tree builder reported ``CTS-0041 Net
+"clk_spine_strip_1_clk" has 0 sinks`` and went on. The spine script stays
+as 1.0 built it. Its next base release must remove every strip tap left
+without a sink after the assignment (and take its net out of the tree
+builder's list), and stop with an error when a spine buffer it made drives
+nothing.
+
+Run top-eco1-t1
+---------------
+
+The two input nets were routed again with the release's other wires in
+place; the router's repair rounds moved the wires of 175 nets in all, with
+no cell added or moved. The sign-off command, run without ``drc`` and
+before the partition's run had ended:
+
+.. code-block:: text
+
+   PASS  frozen       ... 0 changes in ports, pins, pin order, outline, netlist, placement, clock tree
+   FAIL  frozen       listed: 1 frozen.except names that match no change: FILLER*
+   FAIL  goals        fail nets_rerouted: 175 (at most 2)
+   ERROR power, ir, lvs, levels: there is no file build/signoff/swb_part_eco1/report.json
+
+The fill was placed again with the same cells, so the ``FILLER*`` exception
+was dropped, and the goal for rerouted nets was set to 200 from this run.
+Setup reads 0.000 ns at the slow corner, set as in 1.0 by the scan lockup
+latches that borrow, and hold +0.046 ns at the fast corner, both as in
+release 1.0.

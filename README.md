@@ -12,8 +12,13 @@ on its own clock.
 
 ![The routed top with its four partitions (run top-v8, the same layout as release run top-v9)](runs/swb_routed.png)
 
-Release 1.0 is commit c1b58ba. Its release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder
+Release 1.0 is commit c1b58ba and is signed off. Release 1.1, ECO 1 on
+the routed databases of 1.0, is open and not signed off: its state is given
+under "Release 1.1 (ECO 1)" below. The rest of this page, from "Targets and
+results" on, describes release 1.0 unless a line names 1.1.
+
+Release 1.0's release run, one `make signoff-1.0
+SIGNOFF_FLAGS=--release` (then named `make signoff`) from a clean clone with an empty build folder
 (runs part-v9 and top-v9, run record top-v9), passed the sign-off command
 at both levels (SIGNOFF PASS with `--release` at `swb_part` and `swb`)
 and every own check, the stricter antenna reading of the top's GDS
@@ -37,7 +42,71 @@ missed by 0.495 ns with its FIFOs spread over 4 mm and crowded the strip's
 inside corner. The findings on the tree before it was written are C1 to C6
 of the design review.
 
-## Targets and results
+## Release 1.1 (ECO 1)
+
+A channel whose delay falls back within a line (a wrap of R or T, outside
+the geometry limits) left release 1.0 waiting for ever. In 1.1 such a
+channel is muted to the end of its line, the partition register
+`DELAY_HOLD` (0x043) reports it, and every frame completes, within
+2,100 + 3,100 L cycles of its start outside the limits (Interface,
+Geometry limits; Implementation plan, Delay guard and ECO 1). Inside the
+limits every output equals 1.0's, and the 1.0 bench passes on the ECO's RTL
+unchanged. The change is made as an ECO: the RTL and bench changes are the
+patches `eco/eco1/rtl.patch` and `eco/eco1/tb.patch`, applied to copies
+under `build/eco1`; the partition's new cells are copied into its routed
+1.0 database and routed alone (`flow/eco1/`); the top takes the new
+partition views and loses two clock spine buffers that drove no load. 1.0's
+RTL, bench and flow stages keep their content, and `make` still rebuilds
+1.0's databases from them first.
+
+Figures below come from runs part-eco1-t5 and top-eco1-t1 of commit
+e9bebce (run record part-eco1), built from this checkout's cache, not from
+a clean clone, and from the sign-off command run on them without
+`--record`.
+
+| item | 1.1 | 1.0 |
+|---|---|---|
+| ECO cells (partition) | 471 from the netlist patch, 117 release pins reconnected, 2 release hold cells removed | |
+| frozen at the partition (ports, pins, pin order, outline, placement, clock tree) | PASS | |
+| frozen at the top | PASS but the stale `FILLER*` exception (since removed); 2 cells removed, 0 added or moved, 175 nets rerouted | |
+| partition setup, slow corner, `func` | -0.053 ns on delay generator 7's tracker loop (7 endpoints, 0.222 ns in all) | +0.035 ns |
+| partition hold | +0.043 ns | +0.043 ns |
+| top setup (`func`, slow): all endpoints / flip-flops and macros / latch to port | 0.000 / +0.215 / +0.444 ns (1.0 figures; 1.1's top has the same cells) | same |
+| top hold | +0.046 ns | +0.046 ns |
+| partition sign-off | every check passes but slack; drc and mutants see below | SIGNOFF PASS |
+| top sign-off | power, ir, lvs and levels wait for the partition's run | SIGNOFF PASS |
+| hand-off LEF antenna data | 256 partition pins, 692 top pins, held to the databases by `make check-views` | none |
+| scan shift (partition) | every chain, the 96 new flops included | every chain |
+
+What is open in 1.1, each in `signoff/pending`:
+
+- Partition setup: the ECO's new wires in the delay generators' region
+  added 1 to 2 fF to each net of delay generator 7's tracker loop, which
+  the release left 35 ps (run record part-eco1, t5). No ECO cell is on the
+  path. The next step is a timing stage on the routed ECO database that
+  sizes the loop's cells, or keeps the ECO's routes off that region.
+- The top's sign-off waits for a passing partition run (levels, and the
+  checks that read its report).
+- No record run and no release run of 1.1 yet; the release run must come
+  from a clean clone once both levels pass.
+- The kit's extra DRC rules on the top: they ran on the 1.0 top's GDS, whose
+  layout 1.1 keeps but for the partitions' ECO cells and the two spine
+  buffers; five of their six decks found nothing, and the sixth was still
+  running after four hours. They have not run on the 1.1 top, since the
+  top's DRC needs the partition's passing run.
+
+The hand-off corrections of 1.1 and where they stand:
+
+| correction | state |
+|---|---|
+| top's functional setup beside the latch | flat timing and the README give the worst flip-flop and macro slack (+0.215 ns at the top, +0.035 ns flat in 1.0) and the latches' paths to their ports (+0.444 ns) |
+| integration notes brought to the release figures | antenna and LEF statements done; the 1.1 figures follow the 1.1 release run |
+| antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's values |
+| clock spread | `scripts/clock_spread.py`; 1.0: `clk` flat 4.768 to 6.182 ns (skew 1.414 ns) at the slow corner, 2.096 to 2.714 ns at the fast corner; partition 2.276 to 2.801 ns (0.524 ns) slow |
+| extra DRC rules on the top | see above |
+| two unloaded spine buffers | removed by the top's ECO (`flow/eco1/remove_unloaded.tcl`); the 1.0 spine script makes a strip tap for every leaf before assigning sinks, and its next base release must remove taps left without sinks and stop when a spine buffer drives nothing |
+
+## Targets and results (release 1.0)
 
 Figures come from the release run of commit c1b58ba (runs part-v9 and
 top-v9, run record top-v9), unless a row names another run. The record
@@ -222,10 +291,12 @@ is read from `PDK_ROOT`.
 | `make swb_part-place`, `make swb-place` | one level through detailed placement |
 | `make swb_part-views` | the partition's abstract and one Liberty view per corner |
 | `make LEVEL-eco` | a level's ECO on its routed database (extraction, repairs, routing of the changed nets) |
-| `make handoff` | both levels' GDS, LEF, Liberty of both modes at three corners, netlists, SPEF of each corner and SDC of each mode under `build/handoff/` |
-| `make signoff` | both levels to GDS with their hand-off views, the sign-off command at each level, then the project's own checks |
-| `make own-checks` | scan shift, four-state, flat timing, utilization, IR and current density, hand-off views, stricter antenna reading |
-| `make check-views-spoiled` | shows each part of the views check failing on a spoiled view |
+| `make handoff` | release 1.1: both levels' GDS, LEF with antenna data, Liberty of both modes at three corners, netlists, SPEF of each corner and SDC of each mode under `build/handoff/` |
+| `make signoff` | release 1.1: release 1.0's stages, ECO 1 on both levels with their hand-off views, the sign-off command at `swb_part_eco1` and `swb_eco1`, then the own checks on the ECO's databases |
+| `make own-checks` | release 1.1: scan shift, four-state, flat timing, utilization, IR and current density, hand-off views, stricter antenna reading, clock spread |
+| `make LEVEL-STAGE` for `swb_part_eco1` and `swb_eco1` | one stage of ECO 1 (synth, eco, final, gds, views) |
+| `make signoff-1.0`, `make handoff-1.0`, `make own-checks-1.0` | the same for release 1.0, with its views under `build/handoff-1.0/` |
+| `make check-views-spoiled` | shows each part of the 1.1 views check, the antenna data included, failing on a spoiled view (`check-views-spoiled-1.0` for 1.0's) |
 | `make check-antenna-strict` | the top's GDS in the stricter reading of the kit's antenna deck (about 30 minutes) |
 | `make check-antenna-strict-spoiled` | shows that check failing on an inverter with a 1 mm Metal2 wire |
 | `make power-report` | regenerates `doc/power.rst` from the sign-off runs named in the Makefile |
