@@ -9,7 +9,7 @@ they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
 part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
 top-v1, top-e2 in top-e1, part-v2 in top-v2, part-v3 in top-v3, part-v4 in top-v4,
 part-v5 in top-v5, part-v6, part-v7 and top-v7 in top-v6, and part-v9 in
-top-v9 (no run is named part-v8). Rows with a routed
+top-v9 (no run is named part-v8), and the ECO 1 runs part-eco1-t1 to t5 in part-eco1 and top-eco1-t1 in top-eco1. Rows with a routed
 database give the sign-off command's figures (extracted parasitics, every
 corner). The top reads the partition's views, written from its routed
 database by ``make swb_part-views`` into the partition's results folder.
@@ -597,3 +597,63 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 576,154
      - c1b58ba
+   * - part-eco1-t1
+     - swb_part, ECO 1 on part-v9's database, three trial runs
+     - routing; unrouted nets, then new nets without parasitics
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - uncommitted
+   * - part-eco1-t2
+     - swb_part, ECO 1, guard cells at the mean of their pins
+     - ECO routed and extracted
+     - -0.63
+     - -13.10
+     - +0.04
+     - 
+     - 0
+     - 
+     - uncommitted
+   * - part-eco1-t3
+     - swb_part, ECO 1, setup repair to 0.4 ns on the ECO's nets
+     - stopped in the setup repair (ODB-0372)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - uncommitted
+   * - part-eco1-t4
+     - swb_part, ECO 1, masks at their release loads
+     - views
+     - -0.55
+     - -0.87
+     - +0.04
+     - 
+     - 0
+     - 
+     - uncommitted
+   * - part-eco1-t5
+     - swb_part, ECO 1, new loads of buffer trees behind one buffer at the root
+     - whole sign-off without ``--record``: every check but slack passes (drc and mutants see run record part-eco1)
+     - -0.053
+     - -0.222
+     - +0.043
+     - 
+     - 0
+     - 
+     - e9bebce
+   * - top-eco1-t1
+     - swb, ECO 1 on top-v9's database with part-eco1-t5's views
+     - sign-off without drc, before the partition's run ended (run record top-eco1)
+     - 0.000
+     - 0
+     - +0.046
+     - 
+     - 
+     - 576,063
+     - e9bebce

@@ -71,7 +71,9 @@ a clean clone, and from the sign-off command run on them without
 | frozen at the top | PASS but the stale `FILLER*` exception (since removed); 2 cells removed, 0 added or moved, 175 nets rerouted | |
 | partition setup, slow corner, `func` | -0.053 ns on delay generator 7's tracker loop (7 endpoints, 0.222 ns in all) | +0.035 ns |
 | partition hold | +0.043 ns | +0.043 ns |
-| top setup (`func`, slow): all endpoints / flip-flops and macros / latch to port | 0.000 / +0.215 / +0.444 ns (1.0 figures; 1.1's top has the same cells) | same |
+| top setup (`func`, slow): all endpoints / flip-flops and macros / latch to port | 0.000 / +0.214 / +0.435 ns | 0.000 / +0.215 / +0.444 ns |
+| flat setup (`func`, slow): flip-flops and macros / latch to port; (`shift`, slow) | -0.053 ns (28 endpoints, the partition's) / +0.495 ns; +0.191 ns | +0.035 / +0.495 ns; +0.370 ns |
+| flat hold, fast corner | +0.040 ns | +0.046 ns |
 | top hold | +0.046 ns | +0.046 ns |
 | partition sign-off | every check passes but slack; drc and mutants see below | SIGNOFF PASS |
 | top sign-off | power, ir, lvs and levels wait for the partition's run | SIGNOFF PASS |
