@@ -337,8 +337,9 @@ Checks left to the chip
 -----------------------
 
 The macro's sign-off ran the kit's DRC and LVS decks with the gaps below.
-No density rule was checked at either level, and the macro holds no metal
-fill. The top's LVS compared the partitions and SRAMs as black boxes, each
+The kit's extra rules ran on the top of release 1.0 with no marker (run
+top-drc1), and at the partition in its own sign-off. No density rule was
+checked at either level, and the macro holds no metal fill. The top's LVS compared the partitions and SRAMs as black boxes, each
 of which passed on its own (the partition with the SRAMs as black boxes).
 The chip's DRC must therefore run the density rules over the macro, with
 the chip's fill. The macro passes a stricter reading of the kit's antenna

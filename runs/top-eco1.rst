@@ -43,3 +43,24 @@ was dropped, and the goal for rerouted nets was set to 200 from this run.
 Setup reads 0.000 ns at the slow corner, set as in 1.0 by the scan lockup
 latches that borrow, and hold +0.046 ns at the fast corner, both as in
 release 1.0.
+
+Run top-drc1: the kit's extra rules on the 1.0 top
+--------------------------------------------------
+
+The top's configuration with ``decks.extra_rules`` set, run with ``--only
+drc`` on the release 1.0 top's GDS (the partitions and SRAMs as black boxes,
+on the strength of the partition's passing run), from 00:20 to 03:20 with
+three workers:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10791 s
+           note: black boxes, not checked inside: swb_part (passed in build/signoff/swb_part/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+None of the six decks of extra rules gave a marker. The longest took about
+three hours on one core. The 1.1 top differs from this GDS by the two
+removed spine buffers, the fill in their place and the partitions' own
+layout, which their own DRC reads. Its own run of the extra rules waits
+for a passing partition run.

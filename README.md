@@ -91,11 +91,12 @@ What is open in 1.1, each in `signoff/pending`:
   checks that read its report).
 - No record run and no release run of 1.1 yet; the release run must come
   from a clean clone once both levels pass.
-- The kit's extra DRC rules on the top: they ran on the 1.0 top's GDS, whose
-  layout 1.1 keeps but for the partitions' ECO cells and the two spine
-  buffers; five of their six decks found nothing, and the sixth was still
-  running after four hours. They have not run on the 1.1 top, since the
-  top's DRC needs the partition's passing run.
+- The kit's extra DRC rules on the 1.1 top: they have not run, since the
+  top's DRC reads the partition as a black box only on the strength of a
+  passing partition run. On the 1.0 top's GDS, whose layout 1.1 keeps but
+  for the partitions' inside and the two spine buffers, the sign-off
+  command's DRC with the extra rules passed, with no marker in any deck, in
+  10,791 s on three workers (run top-drc1, record top-eco1).
 
 The hand-off corrections of 1.1 and where they stand:
 
@@ -105,7 +106,7 @@ The hand-off corrections of 1.1 and where they stand:
 | integration notes brought to the release figures | antenna and LEF statements done; the 1.1 figures follow the 1.1 release run |
 | antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's values |
 | clock spread | `scripts/clock_spread.py`; 1.0: `clk` flat 4.768 to 6.182 ns (skew 1.414 ns) at the slow corner, 2.096 to 2.714 ns at the fast corner; partition 2.276 to 2.801 ns (0.524 ns) slow |
-| extra DRC rules on the top | see above |
+| extra DRC rules on the top | passed on the 1.0 top (run top-drc1, 3 h); not yet run on the 1.1 top |
 | two unloaded spine buffers | removed by the top's ECO (`flow/eco1/remove_unloaded.tcl`); the 1.0 spine script makes a strip tap for every leaf before assigning sinks, and its next base release must remove taps left without sinks and stop when a spine buffer drives nothing |
 
 ## Targets and results (release 1.0)
