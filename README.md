@@ -79,6 +79,9 @@ a clean clone, and from the sign-off command run on them without
 | top sign-off | power, ir, lvs and levels wait for the partition's run | SIGNOFF PASS |
 | hand-off LEF antenna data | 256 partition pins, 692 top pins, held to the databases by `make check-views` | none |
 | scan shift (partition) | every chain, the 96 new flops included | every chain |
+| stricter antenna reading of the top's GDS | PASS, 294 markers between 200 and 220 accepted, worst 207.0 | the same |
+| four-state simulation after reset | PASS on the ECO's RTL | PASS |
+| partition utilization (52%, band 51.5 to 52.5%) | 52.60%, over the band: the ECO's cells inside the frozen outline | 52.08% |
 
 What is open in 1.1, each in `signoff/pending`:
 
@@ -87,6 +90,9 @@ What is open in 1.1, each in `signoff/pending`:
   the release left 35 ps (run record part-eco1, t5). No ECO cell is on the
   path. The next step is a timing stage on the routed ECO database that
   sizes the loop's cells, or keeps the ECO's routes off that region.
+- Partition utilization 52.60% on the routed database, over the project's
+  band of 51.5 to 52.5% around the specification's 52%: the ECO adds
+  10,647 um2 of cells inside the outline that release 1.0 fixed.
 - The top's sign-off waits for a passing partition run (levels, and the
   checks that read its report).
 - No record run and no release run of 1.1 yet; the release run must come
