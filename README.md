@@ -91,6 +91,9 @@ What is open in 1.1, each in `signoff/pending`:
   the release left 35 ps (run record part-eco1, t5). No ECO cell is on the
   path. The next step is a timing stage on the routed ECO database that
   sizes the loop's cells, or keeps the ECO's routes off that region.
+- The ECO joined some of the partition's new flops to clock nets above the
+  tree's leaves, so they are clocked about 0.5 ns early and the partition's
+  `clk` skew grew from 0.524 to 1.059 ns at the slow corner (table below).
 - Partition utilization 52.60% on the routed database, over the project's
   band of 51.5 to 52.5% around the specification's 52%: the ECO adds
   10,647 um2 of cells inside the outline that release 1.0 fixed.
@@ -112,9 +115,31 @@ The hand-off corrections of 1.1 and where they stand:
 | top's functional setup beside the latch | flat timing and the README give the worst flip-flop and macro slack (+0.215 ns at the top, +0.035 ns flat in 1.0) and the latches' paths to their ports (+0.444 ns) |
 | integration notes brought to the release figures | antenna and LEF statements done; the 1.1 figures follow the 1.1 release run |
 | antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's values |
-| clock spread | `scripts/clock_spread.py`; 1.0: `clk` flat 4.768 to 6.182 ns (skew 1.414 ns) at the slow corner, 2.096 to 2.714 ns at the fast corner; partition 2.276 to 2.801 ns (0.524 ns) slow |
+| clock spread | `scripts/clock_spread.py` (`make check-clock-spread-eco1`), table below |
 | extra DRC rules on the top | passed on the 1.0 top (run top-drc1, 3 h); not yet run on the 1.1 top |
 | two unloaded spine buffers | removed by the top's ECO (`flow/eco1/remove_unloaded.tcl`); the 1.0 spine script makes a strip tap for every leaf before assigning sinks, and its next base release must remove taps left without sinks and stop when a spine buffer drives nothing |
+
+Clock insertion delay over every register and macro clock pin, smallest to
+largest and skew, in ns, from the sign-off runs' extraction (1.1: runs
+part-eco1-t5 and top-eco1-t1; 1.0: runs part-v9 and top-v9). At the top,
+the partitions are their Liberty views and count as macro pins; flat counts
+every register of the chip.
+
+| clock | level | slow, 1.1 | slow, 1.0 | fast, 1.1 | fast, 1.0 |
+|---|---|---|---|---|---|
+| `clk` | partition | 1.755 to 2.814 (1.059) | 2.276 to 2.801 (0.524) | 0.745 to 1.198 (0.453) | 0.976 to 1.192 (0.216) |
+| `clk` | top, registers | 4.768 to 6.182 (1.415) | 4.768 to 6.182 (1.414) | 2.095 to 2.714 (0.619) | 2.096 to 2.714 (0.618) |
+| `clk` | flat | 4.425 to 6.182 (1.758) | 4.768 to 6.182 (1.414) | 1.967 to 2.714 (0.748) | 2.096 to 2.714 (0.618) |
+| `ring_clk` | partition | 0.727 to 0.741 (0.014) | 0.728 to 0.741 (0.013) | 0.293 to 0.307 (0.015) | 0.293 to 0.308 (0.015) |
+| `ring_clk` | top, registers | 3.555 to 3.802 (0.248) | 3.555 to 3.803 (0.248) | 1.570 to 1.665 (0.095) | 1.570 to 1.665 (0.095) |
+| `ring_clk` | flat | 3.259 to 3.802 (0.544) | 3.261 to 3.803 (0.542) | 1.442 to 1.665 (0.222) | 1.443 to 1.665 (0.222) |
+
+The partition's earliest `clk` pins in 1.1 are new guard flops
+(`g_guard[2].u_delay_guard.previous_bound[2]` at 1.755 ns): the ECO joined
+some new flops to tree nets above the leaves, which also drive clock gates,
+where the clock arrives about 0.5 ns earlier. The sign-off's clock checks
+pass on it and hold holds (+0.040 ns), but the ECO should join new flops
+at leaf nets only; that is open.
 
 ## Targets and results (release 1.0)
 
