@@ -133,3 +133,82 @@ gained 1 to 2 fF each and the stages 5 to 13 ps, from the new wires routed
 beside them, and both clocks arrive about 17 ps later. No ECO cell lies on
 the path. The release left this loop 35 ps, which the ECO's wiring in the
 delay generators' region used up.
+
+Sign-off of part-eco1-t5
+------------------------
+
+``signoff run signoff/swb_part_eco1.toml -j 5`` (without ``--record``),
+03:56 to 05:21 on this checkout's cache:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  rtl          7 of 7 items passed, 1706 s
+   PASS  gatesim      24 of 24 items passed, 2420 s
+   PASS  mutants      2 of 2 items passed, 3216 s
+   FAIL  slack        38 of 39 items passed, 659 s
+           fail setup/func/slow_1p08V_125C: -0.053424 ns (at least 0), g_delay[7].u_delay_gen/e[0]$_DFF_P_/Q to g_delay[7].u_delay_gen/e[13]$_DFF_P_/D; 7 of 11842 endpoints miss, by 0.222 ns in all
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 1506 (at most 1200)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL swb_part_eco1 (not signed off): 28 passed; failed: slack, goals, record
+
+DRC passed with the kit's extra rules, LVS, antennas, IR (0.092% at 63.9 mW)
+and every electrical check too. The ECO figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-eco1-t5
+     - goal
+   * - cells added
+     - 548 (471 of the patch, 40 buffers at tree roots and of repairs, hold cells and diodes)
+     - at most 600
+   * - cells removed
+     - 2 (lane 4's hold cells on the old weight path)
+     - at most 2
+   * - cells moved, resized
+     - 0, 0
+     - 0 moved
+   * - nets rerouted
+     - 1,506 (821 of the ECO, the rest the router's neighbours)
+     - at most 1,200, since set to 1,600
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-v9 (1.0)
+     - part-eco1-t5
+   * - setup, slow, func
+     - +0.035 ns
+     - -0.053 ns
+   * - setup, slow, shift
+     - +0.370 ns
+     - +0.191 ns
+   * - hold, fast
+     - +0.043 ns
+     - +0.040 ns
+   * - cell area
+     - 1,082,545 um2
+     - 1,093,192 um2
+   * - utilization (own check)
+     - 52.08%
+     - 52.60%
+   * - power at peak, IR drop
+     - 63.2 mW, 0.091%
+     - 63.9 mW, 0.092%
+   * - ``clk`` skew over the registers, slow
+     - 0.524 ns
+     - 1.059 ns
+
+The shift figure moved because the ring node's read data now passes the
+status register's OR (``u_ring_node/read_data[2]``). A trial on the routed
+database sized the loop's one ``and3_1`` to ``and3_2``, whose footprint is
+the same, and took the setup miss to -0.01 ns; OpenROAD's sizing-only
+``repair_timing`` stopped with signal 11 twice on that database with the
+extracted parasitics loaded. The ECO also joined some new flops to clock
+nets above the tree's leaves, which doubled the skew. Both are open, with
+the utilization over its band (``signoff/pending``).
