@@ -164,7 +164,7 @@ and every electrical check too. The ECO figures:
      - part-eco1-t5
      - goal
    * - cells added
-     - 548 (471 of the patch, 40 buffers at tree roots and of repairs, hold cells and diodes)
+     - 548 (471 of the patch, and 77 buffers at tree roots, repair buffers, hold cells and diodes)
      - at most 600
    * - cells removed
      - 2 (lane 4's hold cells on the old weight path)

@@ -176,6 +176,10 @@ ECO's 112 buffers.
 
 ## What is closed and what is open
 
+This section is release 1.0's; release 1.1's open items are listed under
+"Release 1.1 (ECO 1)" above, and the sign-off misses of 1.1 stand in
+`signoff/pending`.
+
 Closed:
 
 - The specification (Interface), the implementation plan, the design
@@ -223,8 +227,8 @@ Closed:
   views and the stricter antenna reading (`scripts/`), each seen to fail on
   a bad input.
 
-Open: nothing of the sign-off command or of the own checks; nothing
-stands in `signoff/pending`. The known weaknesses below stay.
+Open in 1.0: nothing of the sign-off command or of the own checks. The
+known weaknesses below stay; the first of them is what release 1.1 fixes.
 
 Known weaknesses:
 
