@@ -312,7 +312,10 @@ Known weaknesses:
 
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
 empty HOME on commit 98cb79a, whose flow is that of c1b58ba (24 minutes,
-beside a running release run).
+beside a running release run). It now also runs the lock, design and bench
+checks of both ECO 1 configurations; those checks passed on their own on
+this checkout, but no whole CI run was made on the ECO's commits before
+they landed.
 
 ## Use
 
