@@ -77,7 +77,9 @@ a clean clone, and from the sign-off command run on them without
 | flat hold, fast corner | +0.040 ns | +0.046 ns |
 | top hold | +0.046 ns | +0.046 ns |
 | partition sign-off | SIGNOFF FAIL on slack, and on record (no recorded row yet) and the goal for rerouted nets (1,506 against 1,200, since set to 1,600 from this run); every other check passes, DRC with the kit's extra rules, LVS, equivalence, RTL, gate-level bench, coverage and mutants included | SIGNOFF PASS |
-| top sign-off | power, ir, lvs and levels wait for the partition's run | SIGNOFF PASS |
+| top sign-off | every check passes but levels, which is open on the partition's run; drc with the extra rules not run (it waits for a passing partition run) | SIGNOFF PASS |
+| top power at peak, IR drop at peak (top's share) | 302.9 mW, 0.549% | 300.3 mW, 0.543% |
+| IR drop of both levels at 1.25 times peak, worst strap and via (`check-power-margin`) | VDD 9.5 mV (0.794%), VSS 8.1 mV (0.677%); Metal1 VSS rail at (1,724, 1,777) at 42.8%, TopVia2 at (6,773, 1,666) at 5.2% | 0.786% on VDD, 42.3% and 5.1% |
 | hand-off LEF antenna data | 256 partition pins, 692 top pins, held to the databases by `make check-views` | none |
 | scan shift (partition) | every chain, the 96 new flops included | every chain |
 | stricter antenna reading of the top's GDS | PASS, 294 markers between 200 and 220 accepted, worst 207.0 | the same |
@@ -97,8 +99,9 @@ What is open in 1.1, each in `signoff/pending`:
 - Partition utilization 52.60% on the routed database, over the project's
   band of 51.5 to 52.5% around the specification's 52%: the ECO adds
   10,647 um2 of cells inside the outline that release 1.0 fixed.
-- The top's sign-off waits for a passing partition run (levels, and the
-  checks that read its report).
+- The top's sign-off waits for a passing partition run: its levels check
+  is open on the partition's failing run, and its DRC with the extra rules
+  has not run.
 - No record run and no release run of 1.1 yet; the release run must come
   from a clean clone once both levels pass.
 - The kit's extra DRC rules on the 1.1 top: they have not run, since the
