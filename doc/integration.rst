@@ -110,8 +110,54 @@ Clocks and resets
      - 3.57, 2.27, 1.58 ns
 
 The two clocks are asynchronous to each other. The insertion delays are the
-mean arrival at the registers that face the ports (sign-off of run
-top-v8). The Liberty views carry them in their port arcs.
+mean arrival over all the top's registers of each clock (sign-off of run
+top-v8); the 125 registers on the ``clk`` ports average 5.32 ns at the slow
+corner. The Liberty views carry the port registers' own delays in their
+port arcs.
+
+The spread of each tree, from the smallest to the largest insertion delay
+over every register and macro clock pin, with the skew, is given below
+(``scripts/clock_spread.py`` on the sign-off runs part-v9 and top-v9). At the
+top the partitions count through their Liberty views; flat counts every
+register of the chip through its own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - slow corner
+     - fast corner
+   * - ``clk``
+     - partition
+     - 2.276 to 2.801 ns (0.524 ns)
+     - 0.976 to 1.192 ns (0.216 ns)
+   * - ``clk``
+     - top, its own registers
+     - 4.768 to 6.182 ns (1.414 ns)
+     - 2.096 to 2.714 ns (0.618 ns)
+   * - ``clk``
+     - flat
+     - 4.768 to 6.182 ns (1.414 ns)
+     - 2.096 to 2.714 ns (0.618 ns)
+   * - ``ring_clk``
+     - partition
+     - 0.728 to 0.741 ns (0.013 ns)
+     - 0.293 to 0.308 ns (0.015 ns)
+   * - ``ring_clk``
+     - top, its own registers
+     - 3.555 to 3.803 ns (0.248 ns)
+     - 1.570 to 1.665 ns (0.095 ns)
+   * - ``ring_clk``
+     - flat
+     - 3.261 to 3.803 ns (0.542 ns)
+     - 1.443 to 1.665 ns (0.222 ns)
+
+The top's functional setup at the slow corner reads 0.000 ns because the
+scan lockup latches on the scan outputs borrow. Over flip-flop and macro
+endpoints it is +0.215 ns at the top and +0.035 ns flat (inside a
+partition), and the latches' own paths to their ports have +0.444 ns at
+the top and +0.495 ns flat (run top-v9, ``make check-flat-timing``).
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
 active low. Each is asserted asynchronously and takes effect without a
