@@ -111,6 +111,23 @@ What is open in 1.1, each in `signoff/pending`:
   command's DRC with the extra rules passed, with no marker in any deck, in
   10,791 s on three workers (run top-drc1, record top-eco1).
 
+Weaknesses of 1.1 found so far:
+
+- The views check recomputes the LEFs' antenna data with the script that
+  wrote them, so it catches a stale or edited view but not an error in how
+  that script reads the database; two independent readings (KLayout on the
+  DEF, and the cells' LEF areas) agreed on the 1.0 databases. Diodes on
+  input nets are left out and partial metal is given for the whole net, both
+  on the conservative side.
+- The bench cannot see the cycle in which a `DELAY_HOLD` clear and a new
+  mute meet; that rule rests on the RTL and its mutants (Verification,
+  ECO 1 phases).
+- The guard's weight mask acts only where the fetch order already gives zero
+  samples, so its mutants are not visible at the ports (Verification,
+  Mutants).
+- Extra mutant draws on the ECO's RTL left eight survivors in the release's
+  own logic, not yet analysed.
+
 The hand-off corrections of 1.1 and where they stand:
 
 | correction | state |
