@@ -24,7 +24,7 @@ at both levels (SIGNOFF PASS with `--release` at `swb_part` and `swb`)
 and every own check, the stricter antenna reading of the top's GDS
 included. Its figures equal those of the record run of the same commit
 (runs part-v6 and top-v8), which wrote them to `runs/signoff.csv`, and
-nothing stands in `signoff/pending`. The release run of the previous flow,
+nothing of 1.0 stands in `signoff/pending`. The release run of the previous flow,
 commit e907e10 (run top-v5), had failed the stricter antenna reading on
 one gate, the top's hold cell on partition 0's `ps_data[6]` (ratio 433.8
 against 200); commit c1b58ba puts a `buf_4` between each partition output
@@ -68,7 +68,7 @@ a clean clone, and from the sign-off command run on them without
 |---|---|---|
 | ECO cells (partition) | 471 from the netlist patch, 548 added in all, 117 release pins reconnected, 2 release hold cells removed, 0 moved or resized, 1,506 nets rerouted | |
 | frozen at the partition (ports, pins, pin order, outline, placement, clock tree) | PASS | |
-| frozen at the top | PASS but the stale `FILLER*` exception (since removed); 2 cells removed, 0 added or moved, 175 nets rerouted | |
+| frozen at the top | PASS, once a stale `FILLER*` exception was taken out; 2 cells removed, 0 added or moved, 175 nets rerouted | |
 | partition setup, slow corner, `func` | -0.053 ns on delay generator 7's tracker loop (7 endpoints, 0.222 ns in all) | +0.035 ns |
 | partition hold | +0.040 ns (fast corner) | +0.043 ns |
 | partition power, IR drop at peak | 63.9 mW, 0.092% | 63.2 mW, 0.091% |
