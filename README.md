@@ -333,9 +333,10 @@ Known weaknesses:
 CI (`.ci/run`, which runs `make ci`) passed from a clean clone with an
 empty HOME on commit 98cb79a, whose flow is that of c1b58ba (24 minutes,
 beside a running release run). It now also runs the lock, design and bench
-checks of both ECO 1 configurations; those checks passed on their own on
-this checkout, but no whole CI run was made on the ECO's commits before
-they landed.
+checks of both ECO 1 configurations, and passed so from a clean clone with
+an empty HOME on commit 346a12c (20 minutes; the clone has no lock beside
+it, so the lock check read not applicable there); the commits after it
+change only documents.
 
 ## Use
 
