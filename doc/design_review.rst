@@ -273,8 +273,8 @@ on every cycle of a fall.
      - high
      - the fall counts only with ``head_valid``, and the line load wins
        over a fall in the same cycle
-     - bench run stall, ECO phase (a fall on the pixel beyond the line on
-       an inner and on the last line, against the model)
+     - not yet covered: no bench case makes W fall onto the pixel beyond a
+       line (open, README, Release 1.1)
    * - E2
      - The status bit was set in every cycle of a fall, so a host clear in
        the cycle after a fall, or while the falling pixel waited for a
@@ -284,8 +284,8 @@ on every cycle of a fall.
      - the bit is set by ``fell``, true only in the first cycle of the
        falling head and only while the channel is not yet muted, and the
        specification names that cycle
-     - bench run stall, ECO phase (second fall in a line, clear swept
-       around the fall)
+     - bench run far, ECO phase (``mute/sweep``: a second fall in a line,
+       a clear swept around the falls)
    * - E3
      - Loading the previous word at each issue put 72 enable loads on
        ``issue``, whose fanout tree ends at the delay generators' loop
@@ -330,5 +330,6 @@ on every cycle of a fall.
      - low
      - the plan states the stage (``weight_held`` with the interpolation
        of the pixel issued a cycle before)
-     - bench run stall, ECO phase (the falling pixel and the next line's
-       first pixel against the model)
+     - bench run limits, ECO phase (``mute``: falls at pixel 1 and at a
+       line's last pixel, with the samples on either side of the wrap shown
+       by angles 0 and 1, against the model)
