@@ -212,3 +212,15 @@ the same, and took the setup miss to -0.01 ns; OpenROAD's sizing-only
 extracted parasitics loaded. The ECO also joined some new flops to clock
 nets above the tree's leaves, which doubled the skew. Both are open, with
 the utilization over its band (``signoff/pending``).
+
+part-eco1-t6 (not committed). A trial with two changes to the ECO's
+scripts: new flops joined only to clock leaves, nets that drive flops and no
+clock gate, and a step after the route that swaps cells on failing paths for
+the stronger cell of the same width and routes their nets again. The ECO's
+extraction read -0.08 ns after the route (hold +0.05 ns), the swap step found
+one cell to swap (``g_delay[7].u_delay_gen/_3684_``, ``and3_1`` to
+``and3_2``) and read -0.05 ns after it. The run was stopped there; neither
+change went into the flow, since neither closes the loop. The loop keeps
+needing about 50 ps that sizing in place cannot give, so the next attempt
+has to keep the ECO's new wires out of the delay generators' region or
+give the loop's cells room.
