@@ -273,8 +273,10 @@ on every cycle of a fall.
      - high
      - the fall counts only with ``head_valid``, and the line load wins
        over a fall in the same cycle
-     - not yet covered: no bench case makes W fall onto the pixel beyond a
-       line (open, README, Release 1.1)
+     - bench run stall, ECO phase (``mute/beyond``: W falls only between a
+       line's last pixel and the pixel beyond it, on inner lines and on the
+       last, in channels of both groups; every IQ word and ``DELAY_HOLD``
+       against the model)
    * - E2
      - The status bit was set in every cycle of a fall, so a host clear in
        the cycle after a fall, or while the falling pixel waited for a

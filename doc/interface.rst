@@ -716,7 +716,9 @@ channel's sample index and W(k) its first word: 0 for i(k) < 0, i(k) div 4
 for 0 <= i(k) <= 511, and 128 for i(k) >= 512. At the first pixel k >= 1 of
 the line with W(k) < W(k-1), the channel is muted, and it stays muted to the
 end of the line. A muted channel gives p = 0 and needs no sample data. At the
-next line start it follows the formulas again. R and T never decrease
+next line start, the first line of the next frame included, it follows the
+formulas again. A fall between a line's last pixel and the pixel beyond it,
+which is never issued, mutes nothing and sets no bit. R and T never decrease
 within a line, so only a wrap of R or T makes W fall.
 
 Bit c of ``DELAY_HOLD`` is set when channel c is muted, at the end of the

@@ -279,13 +279,27 @@ to 8p).
        muted near each line's end; prints ``FIGURE mute_frame_cycles N``,
        from the last recorded strobe to the first read-out word, and fails
        above the bound of 2,100 + 3,100 L cycles
+   * - stall, ``mute/beyond``
+     - 16 lines, two back-to-back shots (angles 0 and 1) in which W falls
+       only from pixel 63 of a line to the pixel beyond it, which the delay
+       tracker reaches but never issues. Partitions 0 and 1 wrap R there in
+       both channel groups, on inner lines (5, 8 and 10) and on line 15, two
+       channels of one bank together in partition 1, while R of the lines
+       on either side stops just short of the wrap. Partition 3 wraps T
+       there, on line 15 at angle 0 and on line 7 at angle 1. Nothing is
+       muted, so ``DELAY_HOLD`` reads 0 after each frame. At angle 1 the
+       line's last pixel, the next line and line 0 of the next frame lie in
+       the window, and the case generator checks that a mute from that
+       pixel or through that line changes the IQ. At angle 0 the pixel
+       beyond the line needs words that are already released
 
 The sweep cannot see the cycle in which a clear is performed or a bit is
 set, so it shows that no clear that arrives before a fall loses it, but not
 which of the two wins in the same cycle. That rule rests on the RTL
 (``swb_hold_status``) and its mutants. Run on the RTL of release 1.0, the
-phases of the limits, far and resets runs end at the watchdog and the stall
-phase reads ``DELAY_HOLD`` as 0.
+phases of the limits, far and resets runs end at the watchdog, the
+``mute/steep`` phase reads ``DELAY_HOLD`` as 0 and the ``mute/beyond`` phase
+passes.
 
 Mutants
 -------

@@ -245,10 +245,12 @@ def line_count(part):
     return (8, 16, 32, 32)[unsigned(part.get(LINES, 0), 2)]
 
 
-def receive_delays(part):
-    """R of every channel at every pixel, indexed [line][pixel][channel]."""
+def receive_delays(part, beyond=False):
+    """R of every channel at every pixel, indexed [line][pixel][channel]. With beyond, each line
+    also holds pixel N, which the delay tracker reaches after the line's last pixel but which is
+    never issued."""
     lines = line_count(part)
-    pixels = FRAME_PIXELS // lines
+    pixels = FRAME_PIXELS // lines + int(beyond)
     a_first = signed(part.get(A0, 0), 20)
     a_step = unsigned(part.get(A_STEP, 0), 8)
     g_step = signed(part.get(G_STEP, 0), 24)
@@ -276,10 +278,10 @@ def receive_delays(part):
     return delays
 
 
-def transmit_delays(part, angle):
-    """T >>> 4 at every pixel for one angle, indexed [line][pixel]."""
+def transmit_delays(part, angle, beyond=False):
+    """T >>> 4 at every pixel for one angle, indexed [line][pixel], with pixel N as above."""
     lines = line_count(part)
-    pixels = FRAME_PIXELS // lines
+    pixels = FRAME_PIXELS // lines + int(beyond)
     line_start = signed(part.get(TX0 + angle, 0), 20)
     pixel_step = unsigned(part.get(TX_PIXEL + angle, 0), 12)
     line_step = signed(part.get(TX_LINE + angle, 0), 16)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the expected data of every model-based testbench run into tests/cases/."""
 
+import copy
 import random
 import sys
 from dataclasses import dataclass, field
@@ -55,10 +56,13 @@ class Case:
     wraps: list = field(default_factory=list)
     # (partition, angle, line, pixel) where T passes 2^19 - 1
     transmit_wraps: list = field(default_factory=list)
+    # (partition, channel, line) where R passes 2^14 - 1 between the line's last pixel and the
+    # pixel beyond it, and nowhere else
+    edges: list = field(default_factory=list)
 
     @property
     def muting(self):
-        return bool(self.wraps or self.transmit_wraps)
+        return bool(self.wraps or self.transmit_wraps or self.edges)
 
 
 def push_line(count, first, spacing, length):
@@ -200,6 +204,24 @@ CASES = [
                + [(1, channel, None, 24 + channel) for channel in range(8)]
                + [(2, channel, None, 31 - 3 * (channel % 4)) for channel in range(8)]
                + [(3, channel, None, 30 + channel % 2) for channel in range(8)]),
+
+    # W falls only from a line's last pixel to the pixel beyond it, which is never issued, so no
+    # channel is muted. Partitions 0 and 1 wrap R there on inner lines and on line 15, two
+    # channels of a bank on the same line in partition 1. Angle 0 puts that pixel in the window,
+    # below words already released, and angle 1 puts the line's last pixel, the line after and
+    # line 0 of the next frame in the window. Partition 3 wraps T there on line 15 at angle 0
+    # and on line 7 at angle 1, where X passes 2^19 - 1 at the start of line 8.
+    Case(name="mute/beyond", seed=0x5A827999,
+         geometry=Geometry(lines=16, line_pitch=62, depth=2880, angles=[0, 3], acq_delay=100),
+         track_count=2, track_start=8, track_interval=512, demod_shift=10,
+         growth=[(0, 12000, 0, -60000), (1, 12000, 0, -60000)],
+         transmit=[(0, 0, 0, 128, 0), (0, 1, -193600, 128, 0),
+                   (1, 0, 0, 128, 0), (1, 1, -193600, 128, 0),
+                   (3, 0, 524223 - 63 * 128 - 15 * 8192, 128, 8192),
+                   (3, 1, 524223 - 63 * 128 - 7 * 32767, 128, 32767)],
+         edges=[(0, 1, 5), (0, 6, 10), (0, 2, 15), (0, 5, 15),
+                (1, 0, 8), (1, 3, 8), (1, 4, 15), (1, 7, 15)],
+         transmit_wraps=[(3, 0, 15, 64), (3, 1, 7, 64)]),
 ]
 
 
@@ -403,6 +425,21 @@ def wrap_channel(part, channel, line, pixel):
     set_channel(part, channel, square, increment)
 
 
+def edge_channel(part, channel, line):
+    """R0, E0 and G0 of a channel whose R passes 2^14 - 1 between the last pixel of the given line
+    and the pixel beyond it. G_STEP must be negative, so that D at pixel 0 peaks at that line and
+    the lines on either side lie half a G_STEP below it."""
+    pixels = model.FRAME_PIXELS // model.line_count(part)
+    before = growth_to(part, pixels - 1)
+    step = growth_to(part, pixels) - before
+    target = LAST_RADIUS ** 2 - before - step // 2
+    bend = -model.signed(part[model.G_STEP], 24)
+    if bend % 2 or bend < 2 * (step - step // 2):
+        raise AssertionError(f"channel {channel}: G_STEP must be even and below {-2 * (step - step // 2)}")
+    increment = (2 * line - 1) * bend // 2
+    set_channel(part, channel, target - line * increment + bend * line * (line - 1) // 2, increment)
+
+
 def synthesize(case, parts):
     """Apply the case's registers outside the limits, and return the channels they change."""
     regrow(case, parts)
@@ -411,8 +448,10 @@ def synthesize(case, parts):
         set_channel(parts[partition], channel, radius ** 2, increment)
     for partition, channel, line, pixel in case.wraps:
         wrap_channel(parts[partition], channel, line, pixel)
+    for partition, channel, line in case.edges:
+        edge_channel(parts[partition], channel, line)
     synthetic = {(partition, channel) for partition, *_ in case.growth for channel in range(model.CHANNELS)}
-    synthetic |= {(partition, channel) for partition, channel, *_ in case.parked + case.wraps}
+    synthetic |= {(partition, channel) for partition, channel, *_ in case.parked + case.wraps + case.edges}
     return synthetic
 
 
@@ -430,24 +469,65 @@ def falls(receive, transmit):
 
 
 def check_falls(case, result, angles):
-    """W must fall exactly where the case puts a wrap."""
+    """W must fall exactly where the case puts a wrap, counting the pixel beyond each line that
+    the delay tracker reaches, and nowhere else."""
     lines = model.line_count(result.beamformer.parts[0])
-    for partition in range(model.PARTITIONS):
+    pixels = model.FRAME_PIXELS // lines
+    for partition, part in enumerate(result.beamformer.parts):
+        receive = model.receive_delays(part, beyond=True)
         for angle in angles:
             expected = {}
             for wrapped, channel, line, pixel in case.wraps:
                 if wrapped == partition:
                     for index in range(lines) if line is None else [line]:
                         expected.setdefault((index, channel), []).append(pixel)
+            for edged, channel, line in case.edges:
+                if edged == partition:
+                    expected.setdefault((line, channel), []).append(pixels)
             for wrapped, wrapped_angle, line, pixel in case.transmit_wraps:
                 if (wrapped, wrapped_angle) == (partition, angle):
                     for channel in range(model.CHANNELS):
                         expected.setdefault((line, channel), []).append(pixel)
             expected = {key: sorted(value) for key, value in expected.items()}
-            found = falls(result.receive[partition], result.beamformer.transmit_for(partition, angle))
+            found = falls(receive, model.transmit_delays(part, angle, beyond=True))
             if found != expected:
                 raise AssertionError(f"{case.name}: partition {partition} angle {angle}: W falls at "
                                      f"{sorted(found.items())}, expected {sorted(expected.items())}")
+
+
+def muted_words(beamformer, frame, seed, partition, channel, line, pixel):
+    """IQ words of a frame with one channel muted from the given pixel of the given line."""
+    table = [list(first) for first in beamformer.muted_for(partition, frame.angle)]
+    if table[line][channel] is not None:
+        raise AssertionError(f"partition {partition} channel {channel} is muted in line {line}")
+    table[line][channel] = pixel
+    variant = copy.copy(beamformer)
+    variant.muted = {**beamformer.muted, (partition, frame.angle): table}
+    return variant.frame(seed, frame.first, frame.angle)
+
+
+def check_edges_seen(case, result):
+    """A design that mutes on a fall beyond the line, from the line's last pixel or through the
+    next line (line 0 of the next frame after the last line), must give other IQ words."""
+    beamformer = result.beamformer
+    lines = beamformer.lines
+    pixels = model.FRAME_PIXELS // lines
+    frames = result.frames
+    for partition, channel, line in case.edges:
+        early = late = False
+        for index, frame in enumerate(frames):
+            early |= muted_words(beamformer, frame, case.seed, partition, channel, line,
+                                 pixels - 1) != result.words[index]
+            if line + 1 < lines:
+                late |= muted_words(beamformer, frame, case.seed, partition, channel, line + 1,
+                                    0) != result.words[index]
+            elif index + 1 < len(frames):
+                late |= muted_words(beamformer, frames[index + 1], case.seed, partition, channel, 0,
+                                    0) != result.words[index + 1]
+        if not (early and late):
+            raise AssertionError(f"{case.name}: partition {partition} channel {channel}: a mute from "
+                                 f"pixel {pixels - 1} of line {line} or through the next line "
+                                 f"leaves the IQ unchanged")
 
 
 def check_idle_head(case, parts, result):
@@ -492,6 +572,7 @@ def generate(case):
             check_idle_head(case, parts, result)
     plan = result.schedule
     check_falls(case, result, sorted({frame.angle for frame in plan.frames}))
+    check_edges_seen(case, result)
 
     dropped, most, fewest = model.iq_buffer_drops(plan.frames, case.readout, case.hold)
     if case.readout == 1:

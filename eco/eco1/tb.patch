@@ -502,7 +502,7 @@
        "drop": begin
          run_case("drop");
          core_reset(3.0, 1'b0);
-@@ -2011,6 +2474,19 @@
+@@ -2011,6 +2474,21 @@
          run_case("limits");
          core_reset(3.0, 1'b0);
          run_case("limits/steep");
@@ -519,6 +519,8 @@
 +        expect_holds(32'h0, "after the stall frames");
 +        core_reset(3.0, 1'b0);
 +        run_hold_steep();
++        core_reset(3.0, 1'b0);
++        run_hold_case("mute/beyond", -1, -1, 0);
        end
        default: run_case(test_name);
      endcase

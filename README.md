@@ -127,9 +127,8 @@ Weaknesses of 1.1 found so far:
   Mutants).
 - Extra mutant draws on the ECO's RTL left eight survivors in the release's
   own logic, not yet analysed.
-- No bench case makes a channel's first word fall onto the pixel beyond a
-  line, the case of review finding E1; the RTL lets the line load win over
-  such a fall, but no test shows it.
+- The ECO's bench runs take 31 to 40 s together under load, at the edge of
+  the bench's 40 s budget, which the sign-off command does not enforce.
 
 The hand-off corrections of 1.1 and where they stand:
 
