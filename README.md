@@ -337,8 +337,10 @@ empty HOME on commit 98cb79a, whose flow is that of c1b58ba (24 minutes,
 beside a running release run). It now also runs the lock, design and bench
 checks of both ECO 1 configurations, and passed so from a clean clone with
 an empty HOME on commit 346a12c (20 minutes; the clone has no lock beside
-it, so the lock check read not applicable there); the commits after it
-change only documents.
+it, so the lock check read not applicable there). The commits after it
+change documents, and the ECO's bench patch, model and cases by one case,
+whose lock, design and bench checks passed on this checkout; no whole CI run
+was made on them.
 
 ## Use
 
