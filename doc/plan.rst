@@ -811,8 +811,9 @@ equivalence check compares the result with the new netlist.
   the plain flops, and each pin is joined to its driver's net. A driver that
   feeds a buffer tree (the clock, the reset, ``scan_en``, ``issue``,
   ``head_valid``, the line load) is joined at the tree net nearest the new
-  load that has room under the fanout limit of 8, so that a new flop gets a
-  clock leaf of the release's tree;
+  load that has room under the fanout limit of 8. A clock is joined only at
+  a leaf, a net that drives registers and no clock gate, so that a new flop
+  is clocked as its release neighbours are;
 * release buffers and hold cells that the reconnection leaves without a load
   are removed (two hold cells of lane 4 on the old weight path);
 * the flops of each new instance join one clock chain of ``clk`` after the
@@ -823,6 +824,15 @@ equivalence check compares the result with the new netlist.
   with the release's nets held;
 * the ECO's nets and the release nets that lost a pin are routed again
   incrementally, antennas are repaired, and fill is placed again.
+
+The routed database is extracted, and ``flow/eco1/part_timing.tcl`` then
+mends setup that the ECO's wires took from the release's paths: each cell on
+a path with less than 50 ps of slack is sized up to the library's next drive
+in place, keeping its lower-left corner, where the free sites to its right
+(fill before) take the wider cell and the size helps its endpoint without
+costing the worst path. No cell moves; the sized cells' nets are routed
+again, and fill is placed again. Registers, clock gates and clock tree cells
+are not sized, since the frozen clock tree holds them.
 
 The release's finish and GDS steps, and its view scripts, then run on the
 ECO's database, and the views take the antenna data of every pin.
@@ -855,7 +865,11 @@ Budgets
    * - SRAMs
      - 16 in the partitions, 2 in the top
    * - partition utilization
-     - 52% on the routed database
+     - 52% on the routed database (band 51.5 to 52.5%); for ECO 1, whose
+       cells go into the release's frozen outline, that band raised by the
+       ECO's own cell budget, to 53.1% (at most 600 cells, about 11,700 um2
+       at the 19.4 um2 a cell of run part-eco1-t5, 0.56% of the free core
+       area of 2,078,488 um2)
    * - frame completion
      - about 1,396 cycles with 8 lanes and 32 lines (1,409 measured in
        the conflict test of runs part-v4 and top-v4), bound 1,600

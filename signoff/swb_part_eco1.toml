@@ -11,7 +11,7 @@ gds = "build/swb_part_eco1/flow/results/ihp-sg13g2/swb_part/base/6_final.gds"
 # Everything the change leaves alone is the release's: ports and pins, the
 # outline, the place of every release cell and the clock tree. The new
 # flops of the guards and the status register hang on the release's clock
-# leaves, and two hold cells of lane 4 that fed only the weight register's
+# leaves (nets that drive registers and no clock gate), and two hold cells of lane 4 that fed only the weight register's
 # old input lost their loads and are removed.
 [frozen]
 start = "build/swb_part/flow/results/ihp-sg13g2/swb_part/base/6_final.odb"
@@ -22,7 +22,7 @@ reason = "new flops of the delay guards and the status register join the release
 # The patch holds 471 cells (flow/eco1/netlist_patch.py on the two
 # netlists); the buffers at the trees' roots, the repairs of the new nets,
 # the hold cells of the new paths and the antenna repair's diodes brought
-# them to 548 in run part-eco1-t5.
+# them to 543 in run part-eco1-t7 (548 in run part-eco1-t5).
 [[goal]]
 figure = "cells_added"
 max = 600
@@ -32,15 +32,24 @@ max = 600
 figure = "cells_moved"
 max = 0
 
+# The sizing step after the route sizes cells in place on paths under
+# 50 ps of setup, 14 of them in delay generator 7 and the line preparation
+# in run part-eco1-t7; a path that the ECO's wires slow elsewhere would add
+# a few more.
+[[goal]]
+figure = "cells_resized"
+max = 30
+
 # The two unloaded hold cells of lane 4.
 [[goal]]
 figure = "cells_removed"
 max = 2
 
-# The ECO routes 821 nets again (its new cells' nets, the reconnected
-# release pins and the release nets that lost a pin); the detailed router
-# moves the wires of neighbours while it clears its violations and the
-# antenna repair's, which came to 1,506 nets in all in run part-eco1-t5.
+# The ECO routes 809 nets again (its new cells' nets, the reconnected
+# release pins and the release nets that lost a pin), and the sizing step
+# 38 more; the detailed router moves the wires of neighbours while it
+# clears its violations, which came to 1,512 nets in all in run
+# part-eco1-t7.
 [[goal]]
 figure = "nets_rerouted"
 max = 1600

@@ -45,7 +45,7 @@ eco1_views_after = gds
 eco1_synth_extra = $(filter build/eco1/%,$(shell $(PYTHON) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
 eco1_eco_extra = build/$(eco1_base_$(1))/stamps/final.hash flow/eco1/netlist_patch.py \
-  flow/eco1/part_eco.tcl flow/eco1/top_eco.tcl flow/eco1/remove_unloaded.tcl flow/common/eco_extract.tcl
+  flow/eco1/part_eco.tcl flow/eco1/part_timing.tcl flow/eco1/top_eco.tcl flow/eco1/remove_unloaded.tcl flow/common/eco_extract.tcl
 eco1_final_extra =
 eco1_gds_extra =
 eco1_views_extra = $(call views_extra,$(eco1_base_$(1))) scripts/lef_antenna.py
@@ -100,6 +100,11 @@ eco1_eco_command_swb_part_eco1 = \
   $(eco1_part_run) RUN_SCRIPT=$(CURDIR)/flow/eco1/part_eco.tcl ECO1_START=5_eco1_start.odb \
     ECO1_SPEF_STEM=5_eco1_input ECO1_PATCH=$(CURDIR)/$(R_PART_ECO1)/eco1_patch.json \
     ECO1_CHAINS_IN=$(CURDIR)/$(R_PART_ECO1)/scan_chains_release.txt RUN_LOG_NAME_STEM=5_eco1 && \
+  $(eco1_part_run) RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl \
+    ECO_EXTRACT_INPUT=5_eco1_routed.odb ECO_EXTRACT_STEM=5_eco1_routed RUN_LOG_NAME_STEM=5_eco1_routed && \
+  $(eco1_part_run) RUN_SCRIPT=$(CURDIR)/flow/eco1/part_timing.tcl ECO1_TIMING_INPUT=5_eco1_routed.odb \
+    ECO1_TIMING_SPEF_STEM=5_eco1_routed ECO1_TIMING_OUTPUT=5_route.odb \
+    RUN_LOG_NAME_STEM=5_eco1_timing && \
   $(eco1_part_run) RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl \
     ECO_EXTRACT_INPUT=5_route.odb ECO_EXTRACT_STEM=5_eco1_output RUN_LOG_NAME_STEM=5_eco1_output
 
@@ -222,8 +227,11 @@ check-flat-timing-eco1:
 	  --part-spef 'build/signoff/swb_part_eco1/parasitics/{corner_name}.spef' \
 	  --top-slacks 'build/signoff/swb_eco1/timing/{mode}/{corner_name}/sta.tsv'
 
+# The ECO's cells go into the release's frozen outline, so its band is the
+# release's raised by the ECO's cell budget (600 cells, about 11,700 um2,
+# 0.56% of the free core area); the frozen check holds the outline itself.
 check-utilization-eco1: build/swb_part_eco1/stamps/final.done
-	UTIL_BAND="51.5 52.5" MACRO_PLACE_HALO="40 20" openroad -no_init -exit \
+	UTIL_BAND="51.5 53.1" MACRO_PLACE_HALO="40 20" openroad -no_init -exit \
 	  -db $(R_PART_ECO1)/6_final.odb scripts/utilization.tcl
 
 check-power-margin-eco1:

@@ -336,11 +336,32 @@ proc join_net {net xy} {
   if {[llength $nets] == 1} {
     return $net
   }
+  # A clock is joined at a leaf, a net that drives flops alone. The nets
+  # above the leaves also drive clock gates, and new flops hung there were
+  # clocked 0.5 ns early (run part-eco1-t5).
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
   set best ""
   set best_distance 0
   foreach candidate $nets {
     if {[load_count $candidate] >= 8} {
       continue
+    }
+    if {$clock} {
+      set flops 0
+      set other 0
+      foreach term [$candidate getITerms] {
+        if {![$term isInputSignal] || [is_tree_buffer [$term getInst]]} {
+          continue
+        }
+        if {[string match sg13g2_*dfr* [[[$term getInst] getMaster] getName]]} {
+          incr flops
+        } else {
+          incr other
+        }
+      }
+      if {!$flops || $other} {
+        continue
+      }
     }
     foreach term [$candidate getITerms] {
       if {![$term isInputSignal] || [is_tree_buffer [$term getInst]]} {
@@ -704,4 +725,4 @@ if {![design_is_routed]} {
   orfs_write_db $::env(RESULTS_DIR)/5_eco1_unrouted.odb
   eco_error "the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_eco1_routed.odb
