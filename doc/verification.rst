@@ -260,11 +260,15 @@ to 8p).
        by writing 1 after each frame and read again as 0; writing 0 leaves
        the bits, a ring reset leaves them and a core reset clears them
    * - resets, ``mute``
-     - a ring reset 600 cycles into a muting frame, after which the frame
-       still matches the model and the bits of the falls before the reset
-       stay set; a core reset 600 cycles into another, after which
-       ``DELAY_HOLD`` reads 0 and no word of that frame is read out; then a
-       whole ``mute`` case again
+     - first a write to ``WEIGHT[3]`` of partition 0, with ``clk`` stopped
+       for a core reset with ``test_mode`` high two ``clk`` edges after the
+       node raises its request, so that the request has passed the node's
+       synchronizer. The write must be answered with an error and
+       ``WEIGHT[3]`` must read 0 after the reset. Then a ring reset 600
+       cycles into a muting frame, after which the frame still matches the
+       model and the bits of the falls before the reset stay set; a core
+       reset 600 cycles into another, after which ``DELAY_HOLD`` reads 0 and
+       no word of that frame is read out; then a whole ``mute`` case again
    * - far, ``mute/sweep``
      - channels 0 to 6 of partition 0 fall on pixels 1 to 7 of line 0 and
        again at pixel 127, channel 7 only at pixel 127. The IQ shows
@@ -308,9 +312,11 @@ The mutant check of the sign-off command runs this bench on mutants drawn
 from the RTL of the partition and of the top. Every mutant that survived an
 earlier version of the bench, and whose change is visible at the ports or
 registers, has a check that fails on it. The held answer of the ring run
-catches a node that takes a request while its answer waits, and the
+catches a node that takes a request while its answer waits, the
 ``WAIT_COUNT`` hold with the steep case of the limits run catches a fetch
-head that stays live between frames. The surviving mutants below change no
+head that stays live between frames, and the withdrawn write of the resets
+run catches a request synchronizer that keeps its state through a core
+reset with ``clk`` stopped. The surviving mutants below change no
 port behaviour that the specification (Interface) defines, for the reasons
 given. Lines are those of the RTL in which they were drawn.
 
@@ -318,15 +324,11 @@ For release 1.1 the check ran on the ECO's RTL with its bench at the
 command's own draw and at two more (``--seed 2`` and ``--seed 3``), so that
 more mutants fall in the new guard and status logic. Of the ten drawn there,
 nine were caught and one survived, the muted weight given below. The two
-extra draws also left survivors in the release's own logic that the standard
-draw does not hold: with ``--seed 2`` a never-taken arm of
-``penultimate_line``, bit 7 of a fetch request word stuck at 0 and
-``penultimate_line`` stuck in ``prep_line``; with ``--seed 3`` bit 2 of
-``line`` stuck at 0 in ``penultimate_line``, bit 7 of a request word
-inverted, bit 15 of the partition's ``FRAME_COUNT`` stuck at 0, the line
-preparation's start stuck at 0 in its channel count, and a ring node
-synchronizer stage without reset. They were not analysed in this release
-and stand as open.
+extra draws also left eight survivors in the release's own logic that the
+standard draw does not hold. The second stage of the ring node's request
+synchronizer without reset (``--seed 3``) is now caught by the withdrawn
+write of the resets run. The other seven are given below. Two of them change
+only the cycles in which pixels issue.
 
 .. list-table::
    :header-rows: 1
@@ -396,3 +398,62 @@ and stand as open.
        latency of the partition, so the mutant costs at most one cycle a
        frame and changes no function. The frame bound cannot see a single
        cycle.
+   * - ``swb_part_ctrl.sv`` (release 1.1) line 74, the arm of 8 lines
+       never taken in ``penultimate_line``, and line 66, ``!penultimate_line``
+       stuck at 1 in ``prep_line`` (both drawn with ``--seed 2``); line 82,
+       bit 2 of ``line`` stuck at 0 in the arm of 16 lines (``--seed 3``)
+     - Each of the three lets ``prep_line`` start a preparation at the load
+       of the last line, for a line beyond the frame, in frames of 8 lines,
+       of any line count or of 16 lines. None of them keeps a line of the
+       frame from being prepared. The delay generators take
+       ``line_r`` and ``line_e`` only at a line load, and the last line has
+       none after its own. The extra preparation ends 32 cycles after the
+       load. The last line spends a cycle in FIRST and at least 32 cycles in
+       RUN, because it has at least 32 pixels and issues at most one a
+       cycle, and the controller passes through IDLE before START. The
+       preparation is therefore idle at least two cycles before the next
+       frame start, which prepares line 0 from ``R0``, ``E0`` and ``G0`` as
+       before. Only the line values held between frames change.
+   * - ``swb_line_prep.sv`` (release 1.1) line 37, ``start_frame ||
+       start_line`` stuck at 0 for ``channel`` (``--seed 3``)
+     - ``channel`` is then not cleared when a preparation starts, but it is
+       0 at every start. A core reset clears it, and a preparation ends only
+       in step FINE of channel 7, where the 3-bit count wraps from 7 to 0.
+   * - ``swb_part_ctrl.sv`` (release 1.1) line 152, bit 15 of
+       ``frame_count`` stuck at 0 where a line that is not the frame's last
+       ends (``--seed 3``)
+     - The bit can differ only once ``FRAME_COUNT`` has reached 32,768
+       frames since the last core reset. A frame takes at least 512 strobes
+       of five cycles, so a run would need more than 83 million cycles, or
+       0.73 s of simulated time. The bench check of the sign-off command on
+       the ECO's configuration simulates about 0.42 ms a second, so such a
+       run would take about 29 minutes against 40 s for all twelve runs.
+   * - ``swb_fetch.sv`` (release 1.1) line 223, bit 7 of the request word
+       of channel 7 stuck at 0 (``--seed 2``) and of channel 1 inverted
+       (``--seed 3``)
+     - Bit 7 is set only in a request word of 128, above the window, which
+       is never requested, and the bank address takes bits 6:0. Stuck at 0,
+       a request word of 128 reads as 0, so the channel asks again for its
+       head's first word. After word 127 it then reads again words that it
+       holds while its head passes the last words of the window, and after a
+       fall from above the window the muted channel fetches again for the
+       rest of its line, where it would request nothing. Inverted, the
+       register holds each word and its copy above the window in alternate
+       cycles, so the channel requests in every other cycle only, and after
+       word 127 it also asks again for its head's first word. Every request
+       still names a word at or above the head's first word, and a word read
+       twice holds the same samples, because the read half is not written
+       while it is beamformed. The samples of every pixel are unchanged, and
+       only bank reads and the cycles in which pixels issue differ. Inside
+       the geometry limits a channel needs at most one word in four pixels
+       and keeps two words of lead, so requests in alternate cycles cost a
+       cycle or two at a line start. With the mutant on, the workload,
+       conflict, far and stall runs gave ``frame_cycles`` of 1,253, 1,409,
+       1,244 and 2,230 for the stuck bit, as without it, and 1,251, 1,406,
+       1,245 and 2,230 for the inverted bit, whose ``mute/steep`` phase gave
+       a ``mute_frame_cycles`` of 9,284 against 9,252. The plan derives the
+       bound outside the limits from at most 128 requests of a channel in a
+       line, and a line with a fall from above the window can have up to 128
+       more from this channel, which that derivation does not cover. The
+       specification gives no latency of the partition, and no frame bound
+       of the bench sees these cycles.

@@ -224,3 +224,26 @@ change went into the flow, since neither closes the loop. The loop keeps
 needing about 50 ps that sizing in place cannot give, so the next attempt
 has to keep the ECO's new wires out of the delay generators' region or
 give the loop's cells room.
+
+part-eco1-t7. Both changes of t6 went into the flow, the sizing step as a
+script of its own (``flow/eco1/part_timing.tcl``) that also takes wider
+cells. A cell on a path under 50 ps is sized to the library's next drive
+when the sites to its right, fill before, take the wider cell with its
+lower-left corner kept, when the size raises its endpoint's slack, and when
+it costs the worst path nothing. In the delay generators most cells have
+neighbours on both sides, and 46 cells on the failing paths had no room. The ECO's
+route read as t6's:
+
+.. code-block:: text
+
+   eco: timing of 5_eco1_routed.odb   worst slack max -0.08   worst slack min 0.05   tns max -0.31
+   eco1 timing: round 0, 13 cells sized, worst setup 0.037 ns
+   eco1 timing: round 1, 14 cells sized, worst setup 0.047 ns
+   eco1 timing: 38 nets to route again
+   eco: timing of 5_route.odb         worst slack max 0.05    worst slack min 0.05   tns max 0.00
+
+The 14 cells are nine in delay generator 7 (among them ``fanout5641``,
+``buf_2`` to ``buf_4``, which gave 67 ps on the loop alone, and
+``_3685_``, ``nor3_1`` to ``nor3_2``) and four fan-out buffers and a gate
+of the line preparation, whose path read +0.01 ns after the ECO's route. The whole ECO stage took 37 minutes at 8 threads, 8 of them in
+the sizing step and its route.

@@ -1,5 +1,6 @@
 # klayout -zz -r scripts/part_layout_image.py -rd odb=ODB -rd out=PNG [-rd start=ODB]
-# With start, the cells that the start database lacks (an ECO's) are marked.
+# With start, the cells that the start database lacks (an ECO's) are marked,
+# and those whose cell changed (sized in place) in another colour.
 import os
 import sys
 
@@ -11,7 +12,7 @@ from check_floorplan import read_database  # noqa: E402
 design = read_database(odb)
 start_names = None
 if "start" in globals() and start:
-    start_names = {inst[0] for inst in read_database(start)["insts"]}
+    start_names = {inst[0]: inst[1] for inst in read_database(start)["insts"]}
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("swb_part")
@@ -22,6 +23,7 @@ styles = {
     "cells": (0x2e7d32, 0x2e7d32, 0),
     "pins": (0xc62828, 0xc62828, 0),
     "added": (0x1565c0, 0x1565c0, 0),
+    "sized": (0xe65100, 0xe65100, 0),
 }
 indexes = {name: layout.layer(number, 0) for number, name in enumerate(styles)}
 
@@ -38,6 +40,8 @@ for name, master, kind, orient, status, rect in design["insts"]:
     elif kind == "CORE" and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
         if start_names is not None and name not in start_names:
             add("added", rect, 4.0)
+        elif start_names is not None and start_names[name] != master:
+            add("sized", rect, 8.0)
         else:
             add("cells", rect)
 for rect in design["blockages"]:

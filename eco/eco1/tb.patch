@@ -27,7 +27,7 @@
          strobe_next++;
          if (strobe_next >= strobe_total) begin
            strobes_done = 1'b1;
-@@ -1951,6 +1955,462 @@
+@@ -1951,6 +1955,488 @@
      run_case("resets");
    endtask
  
@@ -479,9 +479,35 @@
 +    hold_register_checks();
 +  endtask
 +
++  // A write to partition 0 has passed its node's request synchronizer when clk stops for a core
++  // reset. The node withdraws it, and the core side must not perform it once clk runs again.
++  task automatic withdrawn_write();
++    int slot;
++    logic [31:0] value;
++    bit ok;
++    @(negedge ring_clk);
++    slot = ring_request(1, 1'b1, PART_WEIGHT + 3, 32'h0000_00A5, KIND_ANY);
++    // the node raises its request four ring edges after the frame is sent
++    @(posedge ring_clk);
++    repeat (4) @(posedge ring_clk);
++    repeat (2) @(posedge clk);
++    held_clock_reset();
++    ring_wait(slot, 100);
++    if (slot_state[slot] != SLOT_ANSWERED) begin
++      fail("no answer to a write withdrawn by a core reset");
++      slot_state[slot] = SLOT_LOST;
++    end else if (!slot_error[slot]) begin
++      fail("write in the request synchronizer during a core reset answered without error");
++    end
++    ring_read(1, PART_WEIGHT + 3, value, ok);
++    if (ok && value != 32'd0)
++      fail($sformatf("partition 0 WEIGHT[3] %08h after a core reset withdrew its write", value));
++  endtask
++
 +  // a ring reset in frame 0 and a core reset in frame 2, then a whole case
 +  task automatic eco_resets();
 +    expect_holds(32'h0, "after the frames of the resets case");
++    withdrawn_write();
 +    core_reset(3.0, 1'b0);
 +    run_hold_case("mute", 0, 2, 600);
 +    run_hold_case("mute", -1, -1, 0);
@@ -490,7 +516,7 @@
    // watchdog
    initial begin
      forever begin
-@@ -2001,7 +2461,10 @@
+@@ -2001,7 +2487,10 @@
  
      case (test_name)
        "ring": run_ring();
@@ -502,7 +528,7 @@
        "drop": begin
          run_case("drop");
          core_reset(3.0, 1'b0);
-@@ -2011,6 +2474,21 @@
+@@ -2011,6 +2500,21 @@
          run_case("limits");
          core_reset(3.0, 1'b0);
          run_case("limits/steep");
