@@ -27,3 +27,18 @@ swb_part,setup_slack_ns,0.035103
 swb_part,synth_cells,61002
 swb_part,timed_endpoints,27951
 swb_part,wire_length_um,3.2967e+06
+swb_part_eco1,bench_frame_cycles,1253
+swb_part_eco1,bench_mute_frame_cycles,9252
+swb_part_eco1,cell_area_um2,1.09319e+06
+swb_part_eco1,core_area_um2,2.78027e+06
+swb_part_eco1,die_area_um2,2.80911e+06
+swb_part_eco1,excepted_endpoints,8430
+swb_part_eco1,exceptions,10
+swb_part_eco1,hold_slack_ns,0.050406
+swb_part_eco1,max_delays_ns,48.695
+swb_part_eco1,period_ns,8.695
+swb_part_eco1,power_mw,63.972
+swb_part_eco1,setup_slack_ns,0.045218
+swb_part_eco1,synth_cells,61546
+swb_part_eco1,timed_endpoints,28528
+swb_part_eco1,wire_length_um,3.4313e+06
