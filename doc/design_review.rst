@@ -295,7 +295,7 @@ on every cycle of a fall.
      - medium
      - the previous word is copied every cycle and one ``stepped``
        register marks a head brought by an issue, 16 loads on ``issue``
-     - sign-off slack of the ECO's partition (run part-eco1)
+     - sign-off slack of the ECO's partition, +0.045 ns after the sizing step (run part-eco1-t7)
    * - E4
      - The plan named the ECO but gave no method: clock, reset, hold
        repair, scan stitching of the new flops, the shift simulation, and

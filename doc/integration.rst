@@ -117,7 +117,9 @@ port arcs.
 
 The spread of each tree, from the smallest to the largest insertion delay
 over every register and macro clock pin, with the skew, is given below
-(``scripts/clock_spread.py`` on the sign-off runs part-v9 and top-v9). At the
+(``scripts/clock_spread.py`` on the sign-off runs part-eco1-t7 and
+top-eco1-t2 of release 1.1; release 1.0's runs part-v9 and top-v9 differ by
+at most 15 ps). At the
 top the partitions count through their Liberty views; flat counts every
 register of the chip through its own tree.
 
@@ -130,34 +132,36 @@ register of the chip through its own tree.
      - fast corner
    * - ``clk``
      - partition
-     - 2.276 to 2.801 ns (0.524 ns)
-     - 0.976 to 1.192 ns (0.216 ns)
+     - 2.291 to 2.814 ns (0.523 ns)
+     - 0.982 to 1.198 ns (0.216 ns)
    * - ``clk``
      - top, its own registers
-     - 4.768 to 6.182 ns (1.414 ns)
-     - 2.096 to 2.714 ns (0.618 ns)
+     - 4.768 to 6.182 ns (1.415 ns)
+     - 2.095 to 2.714 ns (0.619 ns)
    * - ``clk``
      - flat
-     - 4.768 to 6.182 ns (1.414 ns)
-     - 2.096 to 2.714 ns (0.618 ns)
+     - 4.768 to 6.182 ns (1.415 ns)
+     - 2.095 to 2.714 ns (0.619 ns)
    * - ``ring_clk``
      - partition
-     - 0.728 to 0.741 ns (0.013 ns)
-     - 0.293 to 0.308 ns (0.015 ns)
+     - 0.726 to 0.741 ns (0.014 ns)
+     - 0.293 to 0.307 ns (0.015 ns)
    * - ``ring_clk``
      - top, its own registers
-     - 3.555 to 3.803 ns (0.248 ns)
+     - 3.555 to 3.802 ns (0.248 ns)
      - 1.570 to 1.665 ns (0.095 ns)
    * - ``ring_clk``
      - flat
-     - 3.261 to 3.803 ns (0.542 ns)
-     - 1.443 to 1.665 ns (0.222 ns)
+     - 3.259 to 3.802 ns (0.544 ns)
+     - 1.442 to 1.665 ns (0.222 ns)
 
 The top's functional setup at the slow corner reads 0.000 ns because the
 scan lockup latches on the scan outputs borrow. Over flip-flop and macro
-endpoints it is +0.215 ns at the top and +0.035 ns flat (inside a
-partition), and the latches' own paths to their ports have +0.444 ns at
-the top and +0.495 ns flat (run top-v9, ``make check-flat-timing``).
+endpoints it is +0.214 ns at the top and +0.045 ns flat (inside a
+partition), and the latches' own paths to their ports have +0.437 ns at
+the top and +0.498 ns flat (runs part-eco1-t7 and top-eco1-t2,
+``make check-flat-timing-eco1``; release 1.0: +0.215, +0.035, +0.444 and
++0.495 ns).
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both
 active low. Each is asserted asynchronously and takes effect without a

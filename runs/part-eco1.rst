@@ -247,3 +247,84 @@ The 14 cells are nine in delay generator 7 (among them ``fanout5641``,
 ``_3685_``, ``nor3_1`` to ``nor3_2``) and four fan-out buffers and a gate
 of the line preparation, whose path read +0.01 ns after the ECO's route. The whole ECO stage took 37 minutes at 8 threads, 8 of them in
 the sizing step and its route.
+
+Record run part-eco1-t7
+-----------------------
+
+``signoff run signoff/swb_part_eco1.toml -j 6 --record`` on t7's database,
+07:46 to 09:08, with the bench of commit e534f20 (the withdrawn-write check
+of commit 5ff2614 came after it):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 301 s
+   PASS  frozen       7 of 7 items passed, 351 s
+   PASS  mutants      2 of 2 items passed, 2319 s
+   PASS  drc          3 of 3 items passed, 4920 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS swb_part_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The kit's extra DRC rules gave no marker; their longest deck took most of
+the run's 82 minutes. The ECO figures and the timing before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-eco1-t7
+     - goal
+   * - cells added
+     - 543 (471 of the patch, 72 buffers at tree roots, repair buffers,
+       hold cells and diodes)
+     - at most 600
+   * - cells removed
+     - 2 (lane 4's hold cells on the old weight path)
+     - at most 2
+   * - cells resized, moved
+     - 14 (the sizing step), 0
+     - at most 30, 0 moved
+   * - nets rerouted
+     - 1,512
+     - at most 1,600
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-v9 (1.0)
+     - part-eco1-t5
+     - part-eco1-t7
+   * - setup, slow, func
+     - +0.035 ns
+     - -0.053 ns
+     - +0.045 ns
+   * - setup, slow, shift
+     - +0.370 ns
+     - +0.191 ns
+     - +0.208 ns
+   * - hold, fast
+     - +0.043 ns
+     - +0.040 ns
+     - +0.050 ns
+   * - cell area
+     - 1,082,545 um2
+     - 1,093,192 um2
+     - 1,093,187 um2
+   * - utilization (own check)
+     - 52.08%
+     - 52.60%
+     - 52.60%
+   * - power at peak, IR drop
+     - 63.2 mW, 0.091%
+     - 63.9 mW, 0.092%
+     - 64.0 mW, 0.092%
+   * - ``clk`` skew over the registers, slow
+     - 0.524 ns
+     - 1.059 ns
+     - 0.523 ns
+
+The worst setup path is again delay generator 7's tracker loop
+(``e[0]`` to ``e[5]``), now with 45 ps. The bench's twelve runs took 38.5 s
+together in this run, beside the top's ECO, at the edge of their 40 s
+budget.
