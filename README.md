@@ -66,13 +66,13 @@ commit e534f20 in this checkout's cache, not from a clean clone. The
 partition's record run passed the sign-off command with `--record`
 (SIGNOFF PASS at `swb_part_eco1`), and its figures are in
 `runs/signoff.csv`. The top's record run, with the kit's extra DRC rules,
-TOP_VERDICT
+started at 09:10 on the partition's passing run, had passed every check but `drc`, `mutants`, `levels` and `goals` when this page was written; its result follows in its run record.
 
 | item | 1.1 | 1.0 |
 |---|---|---|
 | ECO cells (partition) | 471 from the netlist patch, 543 added in all, 117 release pins reconnected, 2 release hold cells removed, 14 sized in place, 0 moved, 1,512 nets rerouted | |
 | frozen at the partition (ports, pins, pin order, outline, placement, clock tree) | PASS | |
-| frozen at the top | PASS; 2 cells removed, 0 added or moved TOP_REROUTED | |
+| frozen at the top | PASS; 2 cells removed, 0 added or moved | |
 | partition setup, slow corner, `func` / `shift` | +0.045 ns / +0.208 ns | +0.035 / +0.370 ns |
 | partition hold | +0.050 ns (fast corner) | +0.043 ns |
 | partition power, IR drop at peak | 64.0 mW, 0.092% | 63.2 mW, 0.091% |
@@ -81,9 +81,9 @@ TOP_VERDICT
 | flat hold, fast corner | +0.046 ns | +0.046 ns |
 | top hold | +0.046 ns | +0.046 ns |
 | partition sign-off | SIGNOFF PASS with `--record`: DRC with the kit's extra rules, LVS, equivalence, RTL, gate-level bench, coverage (99.6% of lines and branches) and mutants (90% and 90%) included | SIGNOFF PASS |
-| top sign-off | TOP_SIGNOFF | SIGNOFF PASS |
-| top power at peak, IR drop at peak (top's share) | TOP_POWER | 300.3 mW, 0.543% |
-| IR drop of both levels at 1.25 times peak, worst strap and via (`check-power-margin`) | POWER_MARGIN | 0.786% on VDD, 42.3% and 5.1% |
+| top sign-off | every check that has ended passes (run top-eco1-t2 in progress) | SIGNOFF PASS |
+| top power at peak, IR drop at peak (top's share) | from run top-eco1-t2, once it ends | 300.3 mW, 0.543% |
+| IR drop of both levels at 1.25 times peak, worst strap and via (`check-power-margin`) | from run top-eco1-t2, once it ends (0.794% on VDD at part-eco1-t5 and top-eco1-t1) | 0.786% on VDD, 42.3% and 5.1% |
 | hand-off LEF antenna data | 256 partition pins, 692 top pins, held to the databases by `make check-views` (PASS) | none |
 | scan shift (both levels) | every chain, the 96 new flops included | every chain |
 | stricter antenna reading of the top's GDS | PASS, 302 markers between 200 and 220 accepted, worst 207.0 | 294 markers, worst 207.0 |
@@ -92,7 +92,10 @@ TOP_VERDICT
 
 What is open in 1.1:
 
-OPEN_ITEMS
+- The top's record run (top-eco1-t2, with the kit's extra DRC rules) is in
+  progress.
+- The release run of 1.1 from a clean clone has not been made.
+- The integration notes still give 1.0's tap currents and power.
 
 Weaknesses of 1.1 found so far:
 
@@ -133,7 +136,7 @@ The hand-off corrections of 1.1 and where they stand:
 | integration notes brought to the release figures | antenna and LEF statements done; the 1.1 figures follow the 1.1 release run |
 | antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's values |
 | clock spread | `scripts/clock_spread.py` (`make check-clock-spread-eco1`), table below |
-| extra DRC rules on the top | EXTRA_DRC |
+| extra DRC rules on the top | passed on the 1.0 top (run top-drc1, 3 h); on the 1.1 top in the record run top-eco1-t2, in progress |
 | two unloaded spine buffers | removed by the top's ECO (`flow/eco1/remove_unloaded.tcl`); the 1.0 spine script makes a strip tap for every leaf before assigning sinks, and its next base release must remove taps left without sinks and stop when a spine buffer drives nothing |
 
 Clock insertion delay over every register and macro clock pin, smallest to
