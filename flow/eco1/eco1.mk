@@ -80,10 +80,13 @@ endef
 
 $(foreach level,$(ECO1_LEVELS),$(foreach stage,$(ECO1_STAGES),$(eval $(call eco1_stage_rules,$(level),$(stage)))))
 
-# The ECO reads the release's final level, so that level is built first.
+# The ECO reads the release's final level, so that level is built first;
+# its stamp is among the ECO's hashed inputs, so the hash waits for it too.
+build/swb_part_eco1/stamps/eco.hash: build/swb_part/stamps/final.done
 build/swb_part_eco1/stamps/eco.done: build/swb_part/stamps/final.done
+build/swb_eco1/stamps/eco.hash: build/swb/stamps/final.done build/swb_part_eco1/stamps/views.done
 build/swb_eco1/stamps/eco.done: build/swb/stamps/final.done build/swb_part_eco1/stamps/views.done
-build/swb_eco1/stamps/synth.hash: build/swb_part_eco1/stamps/views.done
+build/swb_eco1/stamps/synth.hash: build/swb_part_eco1/stamps/views.done build/swb/stamps/final.done
 
 # partition
 eco1_synth_command_swb_part_eco1 = $(call orfs_eco1,swb_part_eco1) do-yosys-canonicalize do-yosys
