@@ -188,17 +188,24 @@ handoff: swb_part_eco1-handoff swb_eco1-handoff
 
 # Sign-off of release 1.1: release 1.0 rebuilt from its own stages, ECO 1 on
 # both levels with their hand-off views, the command at each level of the
-# ECO, then the project's own checks on the ECO's databases. As for 1.0, the
-# top's sign-off waits for the partition's, whose power it reads.
+# ECO, then the project's own checks on the ECO's databases. The release top
+# is built beside the partition's ECO, and the top's ECO and the stricter
+# antenna reading beside the partition's sign-off. As for 1.0, the top's
+# sign-off waits for the partition's, whose power it reads.
 .PHONY: signoff signoff-swb_part_eco1 signoff-swb_eco1 own-checks
-signoff: swb_part_eco1-handoff
+signoff: build/swb_part/stamps/views.done
 	status=0; \
-	$(MAKE) --no-print-directory swb_eco1-handoff > build/swb_eco1_flow.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory build/swb/stamps/final.done > build/swb_flow.log 2>&1 & release_top=$$!; \
+	$(MAKE) --no-print-directory swb_part_eco1-handoff || status=1; \
+	wait $$release_top || { status=1; cat build/swb_flow.log; }; \
+	tail -n 20 build/swb_flow.log; \
+	{ $(MAKE) --no-print-directory swb_eco1-handoff && \
+	  $(MAKE) --no-print-directory check-antenna-strict-eco1; } > build/swb_eco1_flow.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory signoff-swb_part_eco1 || status=1; \
 	wait $$top || { status=1; cat build/swb_eco1_flow.log; }; \
 	tail -n 20 build/swb_eco1_flow.log; \
 	$(MAKE) --no-print-directory signoff-swb_eco1 || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k $(filter-out check-antenna-strict-eco1,$(OWN_CHECKS_1_1)) || status=1; \
 	exit $$status
 
 signoff-swb_part_eco1: swb_part_eco1-handoff
