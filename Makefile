@@ -341,12 +341,18 @@ check-power-margin:
 	$(PYTHON) scripts/power_margin.py signoff/swb_part.toml signoff/swb.toml
 
 # IR and electromigration page at 1.25 times peak power, from the recorded
-# sign-off runs of both levels
-POWER_RUNS = part-v6 top-v8
+# sign-off runs of both levels; the page is release 1.1's, and 1.0's stands
+# in commit c1b58ba
+POWER_RUNS = part-eco1-t7 top-eco1-t2
+POWER_RUNS_1_0 = part-v6 top-v8
 
-.PHONY: power-report
+.PHONY: power-report power-report-1.0
 power-report:
-	$(PYTHON) scripts/power_report.py signoff/swb_part.toml signoff/swb.toml --runs $(POWER_RUNS) \
+	$(PYTHON) scripts/power_report.py signoff/swb_part_eco1.toml signoff/swb_eco1.toml --runs $(POWER_RUNS) \
+	  --out doc/power.rst --picture doc/power_vdd_drop.png
+
+power-report-1.0:
+	$(PYTHON) scripts/power_report.py signoff/swb_part.toml signoff/swb.toml --runs $(POWER_RUNS_1_0) \
 	  --out doc/power.rst --picture doc/power_vdd_drop.png
 
 -include flow/swb/swb.mk

@@ -13,6 +13,21 @@ swb,setup_slack_ns,0
 swb,synth_cells,16891
 swb,timed_endpoints,22686
 swb,wire_length_um,2.39948e+06
+swb_eco1,bench_frame_cycles,1253
+swb_eco1,bench_mute_frame_cycles,9252
+swb_eco1,cell_area_um2,576063
+swb_eco1,core_area_um2,1.61682e+07
+swb_eco1,die_area_um2,1.64988e+07
+swb_eco1,excepted_endpoints,4148
+swb_eco1,exceptions,10
+swb_eco1,hold_slack_ns,0.046431
+swb_eco1,max_delays_ns,48.695
+swb_eco1,period_ns,8.695
+swb_eco1,power_mw,303.225
+swb_eco1,setup_slack_ns,0
+swb_eco1,synth_cells,16891
+swb_eco1,timed_endpoints,22686
+swb_eco1,wire_length_um,2.39945e+06
 swb_part,bench_frame_cycles,1253
 swb_part,cell_area_um2,1.08255e+06
 swb_part,core_area_um2,2.78027e+06
