@@ -4,8 +4,10 @@ Integration notes
 Moleson-SWB is delivered as one hardened top level, ``swb``, with its four
 partitions and 18 SRAMs inside. The chip places it as a hard macro, feeds it
 at twelve TopMetal2 taps and fills the notch of its L with the front-end
-capture block. Figures below come from run top-v8 (top) and run part-v6
-(partition) unless stated otherwise.
+capture block. Figures below are those of release 1.1, from its record
+runs top-eco1-t2 (top) and part-eco1-t7 (partition), unless stated
+otherwise. Release 1.1 keeps release 1.0's outline, pins, grid and clock
+trees.
 
 Outline
 -------
@@ -87,8 +89,8 @@ Every signal pin is a 1.0 by 0.3 um rectangle on the macro's boundary.
 The sample bus follows the capture block's channel order: channel c is
 ``smp_data[14c+13:14c]``, and each group of eight channels enters above the
 feedthrough gap of the partition that takes it. Places are pin centres in
-the top's hand-off LEF of run top-v8; the exact rectangle of every pin is in
-the LEF.
+the top's hand-off LEF of release 1.1, whose pins are release 1.0's; the
+exact rectangle of every pin is in the LEF.
 
 Clocks and resets
 -----------------
@@ -111,8 +113,9 @@ Clocks and resets
 
 The two clocks are asynchronous to each other. The insertion delays are the
 mean arrival over all the top's registers of each clock (sign-off of run
-top-v8); the 125 registers on the ``clk`` ports average 5.32 ns at the slow
-corner. The Liberty views carry the port registers' own delays in their
+top-eco1-t2, equal to 1.0's); the 125 registers on the ``clk`` ports
+average 5.32 ns at the slow corner (run top-v8, whose top clock tree 1.1
+keeps). The Liberty views carry the port registers' own delays in their
 port arcs.
 
 The spread of each tree, from the smallest to the largest insertion delay
@@ -291,41 +294,42 @@ layer over the L, TopMetal2 included, so no chip wire may cross it.
      - VSS at peak
    * - south-west corner
      - (14, 226.1)
-     - 54.8 mA
+     - 55.4 mA
      - (14, 76.1)
-     - 43.4 mA
+     - 43.9 mA
    * - south-east corner
      - (6,826, 226.1)
-     - 57.4 mA
+     - 58.1 mA
      - (6,826, 76.1)
-     - 48.2 mA
+     - 48.7 mA
    * - north-east corner of the long arm
      - (6,826, 1,726.1)
-     - 37.1 mA
+     - 37.5 mA
      - (6,826, 1,576.1)
-     - 41.3 mA
+     - 41.8 mA
    * - inside corner
      - (1,712, 1,726.1)
-     - 77.0 mA
+     - 77.8 mA
      - (1,712, 1,576.1)
-     - 68.5 mA
+     - 69.2 mA
    * - north-east corner of the short arm
      - (1,714, 2,326.1)
      - 11.1 mA
      - (1,714, 2,176.1)
-     - 23.5 mA
+     - 23.6 mA
    * - north-west corner
      - (14, 2,326.1)
      - 12.8 mA
      - (14, 2,176.1)
-     - 25.3 mA
+     - 25.4 mA
 
-Peak power is 300.3 mW, 250.2 mA a rail at 1.2 V, of which 272.4 mW lies
+Peak power is 303.2 mW, 252.7 mA a rail at 1.2 V, of which 275.4 mW lies
 in the four partitions and the two IQ SRAMs. The tap currents are the
 branch currents that leave each tap's square in the sign-off's static
-solution at peak power (run top-v8), as the IR drop and electromigration
-report gives them. Measured from ideal taps, the drops of the top and of a
-partition add to 0.79% on VDD and 0.67% on VSS at 1.25 times peak power,
+solution at peak power (run top-eco1-t2), as the IR drop and
+electromigration report gives them. Measured from ideal taps, the drops of
+the top and of a partition add to 0.79% on VDD and 0.68% on VSS at 1.25
+times peak power,
 against 2% a rail. Any drop of the chip's grid up to the taps adds to
 these. The IR drop and electromigration report gives the figures of each
 level and the current density on every layer.
@@ -379,7 +383,8 @@ hides hold misses. The views are written without a driving cell on the
 inputs, so the chip's own driver adds its delay. Their clock insertion
 includes the partitions' own trees. Every arc of the top's views lies
 within 1 ps of the timing of the routed database at its corner and mode, and
-the worst difference in run top-v8 was 0.25 ps, on a clock-to-output arc.
+the worst difference in the 1.1 views of run top-eco1-t2 was 0.25 ps, on a
+clock-to-output arc, as in 1.0's.
 The scan shift views differ from the functional ones only in the setup
 arcs of ``rst_n`` to ``ring_clk``.
 
@@ -387,15 +392,17 @@ Checks left to the chip
 -----------------------
 
 The macro's sign-off ran the kit's DRC and LVS decks with the gaps below.
-The kit's extra rules ran on the top of release 1.0 with no marker (run
-top-drc1), and at the partition in its own sign-off. No density rule was
+The kit's extra rules ran on the top of release 1.1 with no marker (run
+top-eco1-t2, 3 h), as on release 1.0's (run top-drc1), and at the partition
+in its own sign-off. No density rule was
 checked at either level, and the macro holds no metal fill. The top's LVS compared the partitions and SRAMs as black boxes, each
 of which passed on its own (the partition with the SRAMs as black boxes).
 The chip's DRC must therefore run the density rules over the macro, with
 the chip's fill. The macro passes a stricter reading of the kit's antenna
 deck, which joins a diode to a gate only on the layers where it is
-connected, with ratios up to 220 against the rule's 200 accepted, as since
-run top-v8.
+connected, with ratios up to 220 against the rule's 200 accepted (302
+markers between 200 and 220 on the 1.1 top, worst 207.0), as since run
+top-v8.
 
 Integrator's part
 -----------------

@@ -677,3 +677,13 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 1,093,187
      - e534f20
+   * - top-eco1-t2
+     - swb, ECO 1 on top-v9's database with part-eco1-t7's views; record run of 1.1
+     - whole sign-off with ``--record``, SIGNOFF PASS, the kit's extra DRC rules included (10,910 s)
+     - 0.000
+     - 0
+     - +0.046
+     - 
+     - 0
+     - 576,063
+     - e534f20

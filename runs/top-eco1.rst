@@ -64,3 +64,61 @@ three hours on one core. The 1.1 top differs from this GDS by the two
 removed spine buffers, the fill in their place and the partitions' own
 layout, which their own DRC reads. Its own run of the extra rules waits
 for a passing partition run.
+
+Run top-eco1-t2: the record run of 1.1
+--------------------------------------
+
+The top's ECO ran again on part-eco1-t7's views, with the same result as
+t1: the two spine buffers removed, 175 nets rerouted, no cell added or
+moved. ``signoff run signoff/swb_eco1.toml -j 6 --record``, with the kit's
+extra DRC rules (``decks.extra_rules``), ran from 09:10 to 12:18 beside
+the release run of 1.1 and, for 25 minutes, a CI run:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 167 s
+   PASS  frozen       8 of 8 items passed, 241 s
+   PASS  mutants      2 of 2 items passed, 1846 s
+   PASS  drc          3 of 3 items passed, 10910 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 9 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS swb_eco1: 32 passed; not applicable: rebuilt, record
+
+None of the six decks of extra rules gave a marker on the 1.1 top, with the
+partitions and SRAMs as black boxes on the strength of their own runs; the
+longest deck took 3 h 1 min on one core. Density was not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-v9 (1.0)
+     - top-eco1-t2
+   * - setup, slow, func: all / flip-flops and macros / latch to port
+     - 0.000 / +0.215 / +0.444 ns
+     - 0.000 / +0.214 / +0.437 ns
+   * - hold, fast
+     - +0.046 ns
+     - +0.046 ns
+   * - cell area
+     - 576,154 um2
+     - 576,063 um2
+   * - power at peak, IR drop
+     - 300.3 mW, 0.543%
+     - 303.2 mW, 0.549%
+   * - coverage, lines and branches
+     - 99.4%, 99.2%
+     - 99.4%, 99.2%
+   * - mutants, all and control
+     - 100%, 100%
+     - 100%, 100%
+
+The own checks on the ECO databases of both record runs pass: scan shift
+of both levels, four-state, flat timing (flip-flops and macros +0.045 ns,
+latch to port +0.498 ns, hold +0.046 ns), utilization (52.60% in the ECO's
+band), IR at 1.25 times peak power (VDD 9.53 mV, 0.794%; VSS 8.14 mV,
+0.678%; worst strap 42.8%, worst via 5.2%), the hand-off views with
+antenna data, the stricter antenna reading (302 markers between 200 and
+220 accepted, worst 207.0) and the clock spread.

@@ -208,10 +208,11 @@ signoff: build/swb_part/stamps/views.done
 	$(MAKE) --no-print-directory -k $(filter-out check-antenna-strict-eco1,$(OWN_CHECKS_1_1)) || status=1; \
 	exit $$status
 
-signoff-swb_part_eco1: swb_part_eco1-handoff
+# the command reads the patched bench as well as the patched RTL
+signoff-swb_part_eco1: swb_part_eco1-handoff eco1-sources
 	signoff run signoff/swb_part_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/swb_part_eco1
 
-signoff-swb_eco1: swb_eco1-handoff
+signoff-swb_eco1: swb_eco1-handoff eco1-sources
 	signoff run signoff/swb_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/swb_eco1
 
 OWN_CHECKS_1_1 = check-scan-swb_part_eco1 check-scan-swb_eco1 check-fourstate-eco1 check-flat-timing-eco1 \
