@@ -9,7 +9,7 @@ they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
 part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
 top-v1, top-e2 in top-e1, part-v2 in top-v2, part-v3 in top-v3, part-v4 in top-v4,
 part-v5 in top-v5, part-v6, part-v7 and top-v7 in top-v6, and part-v9 in
-top-v9 (no run is named part-v8), and the ECO 1 runs part-eco1-t1 to t7 in part-eco1 and top-eco1-t1 and t2 in top-eco1. Rows with a routed
+top-v9 (no run is named part-v8), and the ECO 1 runs part-eco1-t1 to t7 in part-eco1, top-eco1-t1 and t2 in top-eco1, and part-eco1-v1 in top-eco1-v1. Rows with a routed
 database give the sign-off command's figures (extracted parasitics, every
 corner). The top reads the partition's views, written from its routed
 database by ``make swb_part-views`` into the partition's results folder.
@@ -687,3 +687,13 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 576,063
      - e534f20
+   * - part-eco1-v1
+     - swb_part, first release run of 1.1 from a clean clone (commit cfec91d)
+     - ECO rebuilt from an empty folder; sign-off with ``--release`` failed on the missing patched bench (run record top-eco1-v1)
+     - +0.045
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 1,093,187
+     - cfec91d

@@ -13,8 +13,10 @@ on its own clock.
 ![The routed top with its four partitions (run top-v8, the same layout as release run top-v9)](runs/swb_routed.png)
 
 Release 1.0 is commit c1b58ba and is signed off. Release 1.1, ECO 1 on
-the routed databases of 1.0, is open and not signed off: its state is given
-under "Release 1.1 (ECO 1)" below. The rest of this page, from "Targets and
+the routed databases of 1.0, passed the sign-off command at both levels in
+its record runs, with every own check, but is not released: its release
+run from a clean clone has not yet completed (see "Release 1.1 (ECO 1)"
+below). The rest of this page, from "Targets and
 results" on, describes release 1.0 unless a line names 1.1.
 
 Release 1.0's release run, one `make signoff-1.0
@@ -66,13 +68,14 @@ commit e534f20 in this checkout's cache, not from a clean clone. The
 partition's record run passed the sign-off command with `--record`
 (SIGNOFF PASS at `swb_part_eco1`), and its figures are in
 `runs/signoff.csv`. The top's record run, with the kit's extra DRC rules,
-started at 09:10 on the partition's passing run, had passed every check but `drc`, `mutants`, `levels` and `goals` when this page was written; its result follows in its run record.
+passed too (SIGNOFF PASS at `swb_eco1` with `--record`), and every own
+check passes on the databases of both runs. `signoff/pending` is empty.
 
 | item | 1.1 | 1.0 |
 |---|---|---|
 | ECO cells (partition) | 471 from the netlist patch, 543 added in all, 117 release pins reconnected, 2 release hold cells removed, 14 sized in place, 0 moved, 1,512 nets rerouted | |
 | frozen at the partition (ports, pins, pin order, outline, placement, clock tree) | PASS | |
-| frozen at the top | PASS; 2 cells removed, 0 added or moved | |
+| frozen at the top | PASS; 2 cells removed, 0 added or moved, 175 nets rerouted | |
 | partition setup, slow corner, `func` / `shift` | +0.045 ns / +0.208 ns | +0.035 / +0.370 ns |
 | partition hold | +0.050 ns (fast corner) | +0.043 ns |
 | partition power, IR drop at peak | 64.0 mW, 0.092% | 63.2 mW, 0.091% |
@@ -81,9 +84,9 @@ started at 09:10 on the partition's passing run, had passed every check but `drc
 | flat hold, fast corner | +0.046 ns | +0.046 ns |
 | top hold | +0.046 ns | +0.046 ns |
 | partition sign-off | SIGNOFF PASS with `--record`: DRC with the kit's extra rules, LVS, equivalence, RTL, gate-level bench, coverage (99.6% of lines and branches) and mutants (90% and 90%) included | SIGNOFF PASS |
-| top sign-off | every check that has ended passes (run top-eco1-t2 in progress) | SIGNOFF PASS |
-| top power at peak, IR drop at peak (top's share) | from run top-eco1-t2, once it ends | 300.3 mW, 0.543% |
-| IR drop of both levels at 1.25 times peak, worst strap and via (`check-power-margin`) | from run top-eco1-t2, once it ends (0.794% on VDD at part-eco1-t5 and top-eco1-t1) | 0.786% on VDD, 42.3% and 5.1% |
+| top sign-off | SIGNOFF PASS with `--record`, the kit's extra DRC rules included (no marker, 3 h 2 min), LVS, levels, coverage (99.4% and 99.2%) and mutants (100% and 100%) | SIGNOFF PASS |
+| top power at peak, IR drop at peak (top's share) | 303.2 mW, 0.549% | 300.3 mW, 0.543% |
+| IR drop of both levels at 1.25 times peak, worst strap and via (`check-power-margin`) | VDD 9.53 mV (0.794%), VSS 8.14 mV (0.678%); Metal1 VSS rail at (1,724, 1,777) at 42.8%, TopVia2 at (6,773, 1,666) at 5.2% | 0.786% on VDD, 42.3% and 5.1% |
 | hand-off LEF antenna data | 256 partition pins, 692 top pins, held to the databases by `make check-views` (PASS) | none |
 | scan shift (both levels) | every chain, the 96 new flops included | every chain |
 | stricter antenna reading of the top's GDS | PASS, 302 markers between 200 and 220 accepted, worst 207.0 | 294 markers, worst 207.0 |
@@ -92,10 +95,16 @@ started at 09:10 on the partition's passing run, had passed every check but `drc
 
 What is open in 1.1:
 
-- The top's record run (top-eco1-t2, with the kit's extra DRC rules) is in
-  progress.
-- The release run of 1.1 from a clean clone has not been made.
-- The integration notes still give 1.0's tap currents and power.
+- The release run of 1.1 from a clean clone. The first attempt (run
+  record top-eco1-v1) stopped twice on faults of the ECO's make targets
+  that a cache hides: an ECO stage hashed the release level's stamp before
+  that level was built, and the sign-off targets did not make the patched
+  bench. Both are fixed (commits 616c839 and f38e7d1). Up to the sign-off,
+  that run rebuilt 1.0 and both ECO levels from an empty folder, and the
+  partition's measured figures equal the record run's exactly. `make
+  signoff` was then run again in the same folder at commit f38e7d1, which is
+  not a release run; the release run must start again from a clean clone
+  and takes about four hours.
 
 Weaknesses of 1.1 found so far:
 
@@ -133,10 +142,10 @@ The hand-off corrections of 1.1 and where they stand:
 | correction | state |
 |---|---|
 | top's functional setup beside the latch | flat timing and the README give the worst flip-flop and macro slack (+0.214 ns at the top, +0.045 ns flat in 1.1) and the latches' paths to their ports (+0.437 ns at the top) |
-| integration notes brought to the release figures | antenna and LEF statements done; the 1.1 figures follow the 1.1 release run |
+| integration notes brought to the release figures | done with the figures of 1.1's record runs (tap currents, power, clock spread, setup beside the latch, views, antenna and extra DRC rules); the release run is to confirm them |
 | antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's values |
 | clock spread | `scripts/clock_spread.py` (`make check-clock-spread-eco1`), table below |
-| extra DRC rules on the top | passed on the 1.0 top (run top-drc1, 3 h); on the 1.1 top in the record run top-eco1-t2, in progress |
+| extra DRC rules on the top | no marker on the 1.1 top in its record run top-eco1-t2 (10,910 s, the longest deck 3 h 1 min on one core), as on the 1.0 top (run top-drc1); nothing to fix |
 | two unloaded spine buffers | removed by the top's ECO (`flow/eco1/remove_unloaded.tcl`); the 1.0 spine script makes a strip tap for every leaf before assigning sinks, and its next base release must remove taps left without sinks and stop when a spine buffer drives nothing |
 
 Clock insertion delay over every register and macro clock pin, smallest to
@@ -333,10 +342,11 @@ empty HOME on commit 98cb79a, whose flow is that of c1b58ba (24 minutes,
 beside a running release run). It now also runs the lock, design and bench
 checks of both ECO 1 configurations, and passed so from a clean clone with
 an empty HOME on commit 346a12c (20 minutes; the clone has no lock beside
-it, so the lock check read not applicable there). The commits after it
-change documents, and the ECO's bench patch, model and cases by one case,
-whose lock, design and bench checks passed on this checkout; no whole CI run
-was made on them.
+it, so the lock check read not applicable there), and again on commit
+89b0878, with the ECO's sizing step, the leaf joins and the withdrawn-write
+check of the bench (23 minutes, beside two sign-off runs). The commits
+after it change documents, records and the Makefile's ECO and sign-off
+targets, which CI does not run.
 
 ## Use
 
