@@ -59,6 +59,6 @@ run part-eco1-t7 exactly (setup +0.045218 ns, hold +0.050406 ns, 543 cells
 added, 14 resized, 1,512 nets rerouted), so the ECO, the sizing step
 included, rebuilds the same database from an empty folder.
 
-The run was stopped at 12:27, during the stricter antenna reading of the
+The run was stopped at about 12:25, during the stricter antenna reading of the
 top. ``make signoff`` was then run again in the same folder at commit
 f38e7d1, with every stage's database in place.
