@@ -697,3 +697,13 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 1,093,187
      - cfec91d
+   * - top-eco1-v1
+     - swb, first release run of 1.1, second ``make signoff`` in the same folder (commit f38e7d1)
+     - whole sign-off with ``--release``, SIGNOFF PASS at both levels, every own check passes; not a release run (two runs of the command)
+     - 0.000
+     - 0
+     - +0.046
+     - 
+     - 0
+     - 576,063
+     - f38e7d1

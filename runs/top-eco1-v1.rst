@@ -62,3 +62,28 @@ included, rebuilds the same database from an empty folder.
 The run was stopped at about 12:25, during the stricter antenna reading of the
 top. ``make signoff`` was then run again in the same folder at commit
 f38e7d1, with every stage's database in place.
+
+The second ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` in the same
+folder ran from 12:26 to 14:02. No flow stage ran again, since every
+stage's inputs were unchanged; the hand-off views were written again, the
+partition's twice at once (the partition's sign-off target and the top's
+hand-off target both ask for them), and then once more each level before
+the top's sign-off.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS swb_part_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS swb_eco1: 33 passed; not applicable: rebuilt
+   ANTENNA STRICT PASS: swb, 31 rules, 302 markers accepted
+   SCAN SHIFT PASS (both levels), FOURSTATE PASS, FLAT TIMING PASS, UTILIZATION PASS,
+   POWER MARGIN PASS, CHECK_VIEWS PASS, CLOCK SPREAD PASS
+
+Both levels passed with ``--release``, with the record runs' figures, and
+every own check passed, on databases built from an empty folder. Because
+the command ran twice and the Makefile changed between the two, this is
+not the release run of 1.1. The next release run should also write each
+level's hand-off views once: the double write of the partition's views is
+a race on ``build/handoff/swb_part``, which the views check after it did not
+fault here.

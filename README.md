@@ -102,9 +102,15 @@ What is open in 1.1:
   bench. Both are fixed (commits 616c839 and f38e7d1). Up to the sign-off,
   that run rebuilt 1.0 and both ECO levels from an empty folder, and the
   partition's measured figures equal the record run's exactly. `make
-  signoff` was then run again in the same folder at commit f38e7d1, which is
-  not a release run; the release run must start again from a clean clone
-  and takes about four hours.
+  signoff` was then run again in the same folder at commit f38e7d1: SIGNOFF
+  PASS with `--release` at `swb_part_eco1` and `swb_eco1`, each with the
+  record runs' figures, and every own check passed. Since the command ran
+  twice, that is not the release run; the release run must start again from
+  a clean clone and takes about four and a half hours.
+- `make signoff` writes the partition's hand-off views twice at once (its
+  sign-off target and the top's hand-off target both ask for them), a race
+  on `build/handoff/swb_part` that the views check after it did not fault
+  in run top-eco1-v1.
 
 Weaknesses of 1.1 found so far:
 
