@@ -87,8 +87,8 @@ the release run of 1.1 and, for 25 minutes, a CI run:
    SIGNOFF PASS swb_eco1: 32 passed; not applicable: rebuilt, record
 
 None of the six decks of extra rules gave a marker on the 1.1 top, with the
-partitions and SRAMs as black boxes on the strength of their own runs; the
-longest deck took 3 h 1 min on one core. Density was not checked.
+partitions and SRAMs as black boxes on the strength of their own runs; one
+deck on one core took most of the check's 10,910 s. Density was not checked.
 
 .. list-table::
    :header-rows: 1

@@ -84,7 +84,7 @@ check passes on the databases of both runs. `signoff/pending` is empty.
 | flat hold, fast corner | +0.046 ns | +0.046 ns |
 | top hold | +0.046 ns | +0.046 ns |
 | partition sign-off | SIGNOFF PASS with `--record`: DRC with the kit's extra rules, LVS, equivalence, RTL, gate-level bench, coverage (99.6% of lines and branches) and mutants (90% and 90%) included | SIGNOFF PASS |
-| top sign-off | SIGNOFF PASS with `--record`, the kit's extra DRC rules included (no marker, 3 h 2 min), LVS, levels, coverage (99.4% and 99.2%) and mutants (100% and 100%) | SIGNOFF PASS |
+| top sign-off | SIGNOFF PASS with `--record`, the kit's extra DRC rules included (no marker, 10,910 s), LVS, levels, coverage (99.4% and 99.2%) and mutants (100% and 100%) | SIGNOFF PASS |
 | top power at peak, IR drop at peak (top's share) | 303.2 mW, 0.549% | 300.3 mW, 0.543% |
 | IR drop of both levels at 1.25 times peak, worst strap and via (`check-power-margin`) | VDD 9.53 mV (0.794%), VSS 8.14 mV (0.678%); Metal1 VSS rail at (1,724, 1,777) at 42.8%, TopVia2 at (6,773, 1,666) at 5.2% | 0.786% on VDD, 42.3% and 5.1% |
 | hand-off LEF antenna data | 256 partition pins, 692 top pins, held to the databases by `make check-views` (PASS) | none |
@@ -151,7 +151,7 @@ The hand-off corrections of 1.1 and where they stand:
 | integration notes brought to the release figures | done with the figures of 1.1's record runs (tap currents, power, clock spread, setup beside the latch, views, antenna and extra DRC rules); the release run is to confirm them |
 | antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's values |
 | clock spread | `scripts/clock_spread.py` (`make check-clock-spread-eco1`), table below |
-| extra DRC rules on the top | no marker on the 1.1 top in its record run top-eco1-t2 (10,910 s, the longest deck 3 h 1 min on one core), as on the 1.0 top (run top-drc1); nothing to fix |
+| extra DRC rules on the top | no marker on the 1.1 top in its record run top-eco1-t2 (10,910 s, most of it in one deck on one core), as on the 1.0 top (run top-drc1); nothing to fix |
 | two unloaded spine buffers | removed by the top's ECO (`flow/eco1/remove_unloaded.tcl`); the 1.0 spine script makes a strip tap for every leaf before assigning sinks, and its next base release must remove taps left without sinks and stop when a spine buffer drives nothing |
 
 Clock insertion delay over every register and macro clock pin, smallest to
