@@ -305,6 +305,40 @@ phases of the limits, far and resets runs end at the watchdog, the
 ``mute/steep`` phase reads ``DELAY_HOLD`` as 0 and the ``mute/beyond`` phase
 passes.
 
+ECO 2 phase
+-----------
+
+Release 1.2 appends one phase to the far run (``eco/eco2/tb.patch``, applied
+after ECO 1's), so the runs stay twelve. It checks the rule that a write of
+``DEMOD_SHIFT`` acts from one pixel on, for a write made after the stop
+command while a frame recorded before the stop is demodulated.
+
+The case ``shift`` is one tracking shot with ``ACQ_DELAY`` 1 and 8 lines.
+Channel 3 of each partition has weight 1 and every other channel weight 0,
+and the strobes end with the window. y then stays inside 16 bits, and the
+case generator checks that no IQ value saturates at ``DEMOD_SHIFT`` 0, so
+the IQ words hold y itself. The bench rounds them by the formula of the
+interface specification (Combination and demodulation) to the value of any
+shift, and the generator checks that rounding against the model for every
+shift from 1 to 15.
+
+Six frames are recorded in turn. Each is started, stopped after its last
+recorded strobe, and given one write of ``DEMOD_SHIFT`` 160 to 165 cycles
+after that strobe, one cycle later in each frame, from 15 to 0 and from 0
+to 15 alternately. The write is sent 0.5 to 2.7 ns after a ``clk`` edge,
+because one sent about 4.3 ns after an edge reaches the core's synchronizer
+on an edge and may act a cycle later. Every pixel read out must have its
+value at the old shift up to some pixel and its value at the new shift from
+there on, where a pixel with equal values counts for either. The switch must
+lie inside the frame, and a later write must not switch at an earlier pixel.
+On the RTL of release 1.2 the switch moves from pixel 106 to pixel 111, one
+pixel a cycle. On the RTL of release 1.1 the pixels in the mixer and
+rounding registers at the write take the rounding constant of the old shift
+and the new shift itself, and five of the six frames fail. A write from 0 to
+15 shows this only where I or Q of such a pixel has y from -16,384 to -2 or
+of 16,384 and more, so the frame at 163 cycles passes. The phase adds about
+27,500 cycles, a fifth, to the far run.
+
 Mutants
 -------
 

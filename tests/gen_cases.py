@@ -46,6 +46,9 @@ class Case:
     transmit_steps: list = field(default_factory=list)
     free_delay: int = model.FREE_DELAY
     idle_head: int = None
+    tail_strobes: int = TAIL_STROBES
+    # no pixel saturates at DEMOD_SHIFT 0, so each IQ value is y itself
+    unsaturated: bool = False
     # (partition, A0, A_STEP, G_STEP)
     growth: list = field(default_factory=list)
     # (partition, angle, TX0, TX_PIXEL, TX_LINE)
@@ -222,6 +225,15 @@ CASES = [
          edges=[(0, 1, 5), (0, 6, 10), (0, 2, 15), (0, 5, 15),
                 (1, 0, 8), (1, 3, 8), (1, 4, 15), (1, 7, 15)],
          transmit_wraps=[(3, 0, 15, 64), (3, 1, 7, 64)]),
+
+    # One channel a partition with weight 1 and the rest at 0 keeps y inside 16 bits, so the bench
+    # rounds the IQ at DEMOD_SHIFT 0 to any other shift. The strobes end with the window, where the
+    # bench stops the sequence.
+    Case(name="shift", seed=0x2545F491,
+         geometry=Geometry(lines=8, line_pitch=62, depth=2400, angles=[0], acq_delay=1,
+                           weights=[1 if element % 8 == 3 else 0 for element in range(32)]),
+         track_count=1, track_start=0, track_interval=512, demod_shift=0,
+         tail_strobes=1, unsaturated=True),
 ]
 
 
@@ -551,6 +563,28 @@ def check_idle_head(case, parts, result):
                                  f"ends at sample {index}, the next pixel at {lowest} to {highest}")
 
 
+def pixel_values(words):
+    return [model.signed(word >> 16 * half, 16) for word in words for half in range(4)]
+
+
+def check_unsaturated(case, result):
+    """No IQ value may sit at a limit of sat16 with DEMOD_SHIFT 0, and rounding the values by the
+    specification's formula must give the model's IQ at every other shift."""
+    if result.beamformer.shift != 0:
+        raise AssertionError(f"{case.name}: DEMOD_SHIFT must be 0")
+    variant = copy.copy(result.beamformer)
+    for frame, words in zip(result.frames, result.words):
+        values = pixel_values(words)
+        if any(value in (-32768, 32767) for value in values):
+            raise AssertionError(f"{case.name}: shot {frame.shot} saturates at DEMOD_SHIFT 0")
+        for shift in range(1, 16):
+            variant.shift = shift
+            rounded = [(value + (1 << (shift - 1))) >> shift for value in values]
+            if pixel_values(variant.frame(case.seed, frame.first, frame.angle)) != rounded:
+                raise AssertionError(f"{case.name}: shot {frame.shot} at DEMOD_SHIFT {shift} is not "
+                                     f"the rounded IQ of DEMOD_SHIFT 0")
+
+
 def write_hex(path, words, digits):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
@@ -573,6 +607,8 @@ def generate(case):
     plan = result.schedule
     check_falls(case, result, sorted({frame.angle for frame in plan.frames}))
     check_edges_seen(case, result)
+    if case.unsaturated:
+        check_unsaturated(case, result)
 
     dropped, most, fewest = model.iq_buffer_drops(plan.frames, case.readout, case.hold)
     if case.readout == 1:
@@ -584,9 +620,9 @@ def generate(case):
             raise AssertionError(f"{case.name}: frames drop at the IQ buffers")
         frame_drop = 0
 
-    strobes = plan.last_strobe + TAIL_STROBES
+    strobes = plan.last_strobe + case.tail_strobes
     if case.readout == 1:
-        strobes = max(strobes, case.hold[1] + TAIL_STROBES)
+        strobes = max(strobes, case.hold[1] + case.tail_strobes)
 
     folder = ROOT / "tests" / "cases" / case.name
     folder.mkdir(parents=True, exist_ok=True)
