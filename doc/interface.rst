@@ -152,8 +152,9 @@ Resets
 ``rst_n`` resets the core domain at both levels and ``ring_rst_n`` resets
 the ring domain at both levels. Each is asserted asynchronously and released
 through a two-stage synchronizer clocked by its own domain at each level, so
-the logic leaves reset on the second rising edge after the port rises. With
-``test_mode`` high the synchronizers are bypassed.
+the logic leaves reset on the second rising edge after the port rises and
+first takes its inputs on the third. With ``test_mode`` high the
+synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -181,11 +182,13 @@ domain see the core reset, withdraw its request and answer with an error
 before the core side leaves reset, so the core side never sees a request
 that was raised before the reset.
 
-While the core domain is in reset, ``rd_valid`` and ``tx_trig`` are 0,
-``smp_valid`` is ignored and a ring frame addressed to any node is answered
-at once with ``done`` and ``error`` set. While the ring domain is in reset,
-``ring_out`` is all zeros and ``ring_in`` is ignored. Nothing else is seen at
-the ports.
+While the core domain is in reset, ``rd_valid``, ``tx_trig``, ``tx_push``
+and ``tx_sel`` are 0, ``smp_valid`` is ignored and a ring frame addressed to
+any node is answered at once with ``done`` and ``error`` set. An idle node
+takes a request that reaches it three ring cycles or more after ``rst_n``
+rises. An earlier one may be answered with an error. While the ring domain
+is in reset, ``ring_out`` is all zeros and ``ring_in`` is ignored. Nothing
+else is seen at the ports.
 
 Sample bus
 ----------
@@ -207,14 +210,16 @@ that strobe (see Scheduler). ``tx_trig`` is high for exactly one cycle, in
 the second cycle after strobe S.
 ``tx_sel`` changes in the same cycle as ``tx_trig`` and holds until the next
 ``tx_trig``. ``tx_push`` rises with the ``tx_trig`` of a push and falls in
-the second cycle after strobe S + PUSH_LENGTH. It is 0 for tracking shots.
+the second cycle after strobe S + PUSH_LENGTH. It does not rise for a
+tracking shot, and a tracking shot does not end a push in progress.
 
 Read-out
 --------
 
 The read-out sends the 512 words of the oldest complete IQ frame, in
 address order, with ``rd_last`` high on word 511. A word is transferred in a
-cycle with ``rd_valid`` and ``rd_ready`` both high. While ``rd_valid`` is
+cycle with ``rd_valid`` and ``rd_ready`` both high. Once ``rd_valid`` is
+high, it stays high until the word is transferred. While ``rd_valid`` is
 high and ``rd_ready`` is low, ``rd_data``, ``rd_last``, ``rd_shot`` and
 ``rd_angle`` hold. ``rd_shot`` and ``rd_angle`` change only in the cycle in
 which word 0 of a frame first becomes valid, and hold until word 0 of the
@@ -298,7 +303,9 @@ four-phase request and acknowledge handshake. Its answer has ``valid`` and
 requested, and ``data`` equal to the register's value for a read or to the
 written data for a write. The answer waits for the next empty slot. The node
 is busy from taking a request until its answer has left and the handshake
-has returned to idle.
+has returned to idle. At the rated clocks the answer is waiting for an empty
+slot at most four ring cycles after the node took the request, and the node
+is idle at most three ring cycles after its answer has left.
 
 Because every node after the answering one increments ``hop``, a done frame
 at ``ring_out`` was answered by node 4 - ``hop``. A request whose ``hop`` was
@@ -347,8 +354,9 @@ and leaves the sequence in progress undefined.
    * - 0x002
      - ``STATUS``
      - 0
-     - RO; bit 0 running, bit 1 recording, bits 3:2 frame buffer halves in
-       use (0 to 2), bits 5:4 IQ buffers holding a complete frame
+     - RO; bit 0 running, from the start command to the stop command, bit 1
+       recording, bits 3:2 frame buffer halves in use (0 to 2), bits 5:4
+       number of IQ buffers holding a complete frame (0 to 2)
    * - 0x003
      - ``PUSH_COUNT``
      - 0
@@ -416,7 +424,8 @@ Registers of a partition (hops 1 to 4)
 
 All four partitions have the same map. The geometry registers are read by
 the delay generators at the frame start (marked F) or live (marked L). They
-may be written only while ``STATUS`` shows the partition idle.
+may be written only while ``STATUS`` bits 0 and 2 are clear. They act from
+the next frame start.
 
 .. list-table::
    :header-rows: 1
@@ -551,10 +560,14 @@ this order:
 A stop command ends the sequence, and no later push or shot starts. A shot
 already on whose window is not yet decided is still decided, and a window
 already recording is recorded and beamformed. Where pushes overlap,
-``tx_push`` stays high until the later one ends. The start command clears
+``tx_push`` stays high until the last of them ends. The start command clears
 the strobe count, the push and shot indices and the four counters. It keeps
-the halves in use and a recording in progress. If bits 0 and 1 of ``CTRL``
-are written together, the start wins.
+the halves in use and a recording in progress. It also keeps a shot whose
+window is not yet decided, which is decided as after a stop unless a shot of
+the new sequence comes first and drops it. A stop or start command does not
+end a push in progress. A push's end strobe, and a shot's decision strobe
+and angle, are fixed when it goes on. If bits 0 and 1 of ``CTRL`` are
+written together, the start wins.
 
 All four partitions record or drop each shot together, because only the
 scheduler decides. Each recorded shot yields exactly one frame, tagged with
@@ -597,8 +610,9 @@ are defined on a pair (R, E) with E = R\ :sup:`2` - D for some D:
   (R + m, F(m)) for the smallest m with F(m) >= 0, or (R + 8, F(8)) if there
   is none.
 * Fit_s(R, E) for s = 8 or 1: among the candidates R + s.m for m = -8 to 8,
-  with error E + 2smR + s\ :sup:`2`\ m\ :sup:`2`, the result is the smallest
-  candidate whose error is 0 or more. If E < 0 only m = 1 to 8 are
+  with error E + 2smR + s\ :sup:`2`\ m\ :sup:`2`, a candidate qualifies if
+  its error is 0 or more, and the result is the qualifying candidate with the
+  smallest m (R + s.m taken before it wraps). If E < 0 only m = 1 to 8 are
   candidates, and (R + 8s) with its error is the result when none
   qualifies. If E >= 0 only m = -8 to 0 are candidates, and m = 0 always
   qualifies. A candidate below 0 never qualifies.
@@ -614,7 +628,7 @@ All arithmetic in these functions is 24-bit for E and 14-bit for R. Then:
 
 When RL and EL are exact (EL = RL\ :sup:`2` - D, D > 0) and D grows by A from
 pixel to pixel, R is the smallest integer with R\ :sup:`2` >= D, that is the
-ceiling of sqrt(D). This holds while D grows by at most 16R + 64 from one
+ceiling of sqrt(D). This holds while D grows by 0 to 16R + 64 from one
 pixel to the next (8 steps a pixel) and RL moves by at most 71 from one line
 to the next. The geometry limits below keep inside both.
 
@@ -645,7 +659,9 @@ I and Q is filtered along the line:
 y(k) = m(k) + 4m(k-1) + 6m(k-2) + 4m(k-3) + m(k-4), with m(j) = 0 for j < 0,
 30 bits signed. With s = DEMOD_SHIFT, the output is
 sat16((y + 2\ :sup:`s-1`) >>> s) for s >= 1 and sat16(y) for s = 0, where
-sat16 clamps to -32768 to 32767.
+sat16 clamps to -32768 to 32767. A write of ``DEMOD_SHIFT`` takes effect from
+one pixel on. The pixels before it use the old value and the rest use the new
+one.
 
 IQ buffers and read-out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -700,7 +716,7 @@ defined for any register values by the formulas above. It equals the
 ceiling of the square root while:
 
 * D > 0 at every pixel, and R stays below 2\ :sup:`14`;
-* D grows by at most 16R + 64 from one pixel to the next, which a pixel step
+* D grows by 0 to 16R + 64 from one pixel to the next, which a pixel step
   of at most half a sample in depth gives;
 * RL moves by at most 71 (4.4 samples) from one line to the next;
 * the transmit delay grows by at most 8 (half a sample) from one pixel to the
@@ -733,8 +749,9 @@ which ``WAIT_COUNT`` counts.
 With muting, every frame completes whatever the geometry registers hold.
 Inside the limits, and when the partition is not still beamforming an
 earlier frame outside them, a frame completes within the frame time given in
-the plan, within 1,600 cycles of the shot's last recorded strobe. Outside
-them a partition with 8 lanes issues every pixel of a frame within
+the plan, within 1,600 cycles of the shot's last recorded strobe. With the
+read-out idle, word 0 of that frame is valid within the same 1,600 cycles.
+Outside them a partition with 8 lanes issues every pixel of a frame within
 2,100 + 3,100 L cycles of starting it (101,300 for L = 32), as long as the
 combiner returns its credits. The plan (Frame time) derives the bound.
 

@@ -179,9 +179,10 @@ fetched, which the steep case of the limits run provides.
        on the same edge, so all five nodes must take their first read in
        the same ring cycle, counted from the cycle in which the read reaches
        the node, and no node may take a read that it held only while its
-       core domain was in reset. The specification does not give the ring
-       cycle in which a node first sees its core domain out of reset, so the
-       nodes are compared with one another. Then two shots against the
+       core domain was in reset. The specification bounds that ring cycle
+       only from above (three ring cycles after ``rst_n`` rises), so the
+       nodes are compared with one another, and the bound itself is not
+       checked. Then two shots against the
        model with the lines over partition 1, whose transmit step of angle
        1 is raised to 384 as in the stall run, so that the FIFOs of the
        other partitions fill during frame 1. A core reset of 200 ns is
