@@ -18,7 +18,8 @@ $(shell test -L build && mkdir -p "$$(readlink -m build)")
 help:
 	@echo "targets: LEVEL-STAGE for LEVEL in $(LEVELS) and STAGE in $(STAGES)"
 	@echo "         ci ci-signoff ci-flow ci-early check-floorplan swb_part-image clean-LEVEL"
-	@echo "         release 1.1: signoff handoff own-checks, LEVEL-STAGE for LEVEL in $(ECO1_LEVELS) and STAGE in $(ECO1_STAGES)"
+	@echo "         release 1.2: signoff handoff own-checks, LEVEL-STAGE for swb_part_eco2-eco and swb_eco2-STAGE for STAGE in $(ECO2_STAGES_swb_eco2)"
+	@echo "         release 1.1: signoff-1.1 handoff-1.1 own-checks-1.1, LEVEL-STAGE for LEVEL in $(ECO1_LEVELS) and STAGE in $(ECO1_STAGES)"
 	@echo "         release 1.0: signoff-1.0 handoff-1.0 own-checks-1.0"
 FORCE:
 
@@ -147,12 +148,12 @@ $(foreach level,$(LEVELS),$(eval clean-$(level): ; rm -rf build/$(level)))
 
 # CI
 # The checks of the RTL and benches run for both levels side by side, and
-# the lock, design and bench checks of ECO 1's configurations after them.
+# the lock, design and bench checks of each ECO's configurations after them.
 # The partition is then built through placement, and the early sign-off
 # judges its constraints on the placed database and the top's on its
 # synthesized netlist, which needs the partition's views.
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_ECO1_CHECKS = lock,design,bench
+CI_ECO_CHECKS = lock,design,bench
 
 .PHONY: ci ci-signoff ci-flow ci-early
 ci: ci-signoff ci-flow ci-early check-floorplan check-fourstate
@@ -167,12 +168,20 @@ ci-signoff:
 	cat build/ci/swb_part.log build/ci/swb.log; \
 	test $$part_status -eq 0 && test $$top_status -eq 0
 	$(PYTHON) flow/eco1/sources.py
-	signoff run signoff/swb_part_eco1.toml --only $(CI_ECO1_CHECKS) -j 6 --out build/ci/swb_part_eco1 \
+	signoff run signoff/swb_part_eco1.toml --only $(CI_ECO_CHECKS) -j 6 --out build/ci/swb_part_eco1 \
 	  > build/ci/swb_part_eco1.log 2>&1 & part=$$!; \
-	signoff run signoff/swb_eco1.toml --only $(CI_ECO1_CHECKS) -j 6 --out build/ci/swb_eco1 \
+	signoff run signoff/swb_eco1.toml --only $(CI_ECO_CHECKS) -j 6 --out build/ci/swb_eco1 \
 	  > build/ci/swb_eco1.log 2>&1 & top=$$!; \
 	wait $$part; part_status=$$?; wait $$top; top_status=$$?; \
 	cat build/ci/swb_part_eco1.log build/ci/swb_eco1.log; \
+	test $$part_status -eq 0 && test $$top_status -eq 0
+	$(PYTHON) flow/eco2/sources.py
+	signoff run signoff/swb_part_eco2.toml --only $(CI_ECO_CHECKS) -j 6 --out build/ci/swb_part_eco2 \
+	  > build/ci/swb_part_eco2.log 2>&1 & part=$$!; \
+	signoff run signoff/swb_eco2.toml --only $(CI_ECO_CHECKS) -j 6 --out build/ci/swb_eco2 \
+	  > build/ci/swb_eco2.log 2>&1 & top=$$!; \
+	wait $$part; part_status=$$?; wait $$top; top_status=$$?; \
+	cat build/ci/swb_part_eco2.log build/ci/swb_eco2.log; \
 	test $$part_status -eq 0 && test $$top_status -eq 0
 
 ci-flow: build/swb_part/stamps/gpl.done
@@ -273,7 +282,8 @@ check-fourstate:
 # Every step runs, and the target fails if any did. The partition's sign-off
 # runs while the top is built, and the top's sign-off waits for it, because
 # the top's IR check reads the partition's power from that run. Release 1.1
-# (make signoff) is in flow/eco1/eco1.mk.
+# (make signoff-1.1) is in flow/eco1/eco1.mk, release 1.2 (make signoff) in
+# flow/eco2/eco2.mk.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -357,3 +367,4 @@ power-report-1.0:
 
 -include flow/swb/swb.mk
 include flow/eco1/eco1.mk
+include flow/eco2/eco2.mk

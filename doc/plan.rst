@@ -848,6 +848,47 @@ Each level has a sign-off configuration of its own (``swb_part_eco1``,
 release database's ports, pins, outline, placement and clock tree, and the
 ECO's own goals for cells added, moved and removed and nets routed again.
 
+ECO 2
+-----
+
+Release 1.2 is made on the routed databases of release 1.1. The patched
+RTL, bench and constraints are copies under ``build/eco2``, made from ECO 1's
+patches and then ``eco/eco2/rtl.patch``, ``eco/eco2/tb.patch`` and
+``eco/eco2/constraints.patch``.
+
+The demodulator's shift and saturation read ``DEMOD_SHIFT`` two stages after
+the mixer, where the rounding addend is formed from it, so a pixel between
+the two stages when the register is written takes one value for the addend
+and another for the shift. The RTL registers the shift beside the addend
+(``mix_shift``) and again beside the rounded value (``round_shift``), under
+the stages' own clock gates, and the shifter reads ``round_shift``.
+
+The top is synthesized flat, so its cells carry no module names, and
+``flow/eco2/top_eco.tcl`` makes the change on the routed top by tracing the
+netlist:
+
+* the shifter is the logic both in the fan-out of the four ``DEMOD_SHIFT``
+  registers and in the fan-in of the 32 IQ output registers, up to the
+  nearest registers (the rounding stage's values and the shift);
+* the shifter's pins on the ``DEMOD_SHIFT`` nets move to the new
+  ``round_shift`` registers. A shifter cell that also drives other logic
+  (the addend, the register read mux), or that feeds a cell which must keep
+  its old input, is copied beside itself, and the copy takes its shifter
+  loads;
+* the eight new registers are scan flops with their reset tied high, as
+  the release's datapath registers are, and join the clock leaves of the
+  mixer's and the rounding stage's gates nearest to them, then one ``clk``
+  scan chain after the nearest release flop;
+* an IQ SRAM read data net over the pin's 0.064 pF in the release's
+  extraction gets a buffer beside the pin;
+* the new cells are legalized with every release cell locked, the ECO's
+  nets alone are repaired, and they are routed again incrementally.
+
+The synthesized netlist of the patched RTL is the sign-off's reference for
+equivalence. The partition's RTL is unchanged, and its read data nets meet
+0.064 pF as routed, so its routed database is release 1.1's, copied into
+its own folder with its views.
+
 Budgets
 -------
 

@@ -147,10 +147,9 @@ eco1_views_command_swb_eco1 = $(call eco1_views_run,swb_eco1) && \
   openroad -no_init -exit -python scripts/lef_antenna.py $(R_TOP_ECO1)/6_final.odb \
     $(R_TOP_ECO1)/swb_abstract.lef $(R_TOP_ECO1)/swb.lef --macro $(R_PART_ECO1)/swb_part.lef
 
-# hand-off views of release 1.1, from the ECO's databases, in build/handoff;
-# release 1.0's are in build/handoff-1.0
-HANDOFF_1_1 = build/handoff
-HANDOFF_WORK_1_1 = build/handoff_work
+# hand-off views of release 1.1, from the ECO's databases, in build/handoff-1.1
+HANDOFF_1_1 = build/handoff-1.1
+HANDOFF_WORK_1_1 = build/handoff_work-1.1
 handoff_layouts_swb_eco1 = $(SRAM_GDS) $(R_PART_ECO1)/6_final.gds
 
 eco1_handoff_run = $(call orfs_eco1,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_$(2).tcl \
@@ -183,8 +182,8 @@ $(eval $(call eco1_handoff_rule,swb_part_eco1,swb_part))
 $(eval $(call eco1_handoff_rule,swb_eco1,swb))
 swb_eco1-handoff: swb_part_eco1-handoff
 
-.PHONY: handoff
-handoff: swb_part_eco1-handoff swb_eco1-handoff
+.PHONY: handoff-1.1
+handoff-1.1: swb_part_eco1-handoff swb_eco1-handoff
 
 # Sign-off of release 1.1: release 1.0 rebuilt from its own stages, ECO 1 on
 # both levels with their hand-off views, the command at each level of the
@@ -192,8 +191,8 @@ handoff: swb_part_eco1-handoff swb_eco1-handoff
 # is built beside the partition's ECO, and the top's ECO and the stricter
 # antenna reading beside the partition's sign-off. As for 1.0, the top's
 # sign-off waits for the partition's, whose power it reads.
-.PHONY: signoff signoff-swb_part_eco1 signoff-swb_eco1 own-checks
-signoff: build/swb_part/stamps/views.done
+.PHONY: signoff-1.1 signoff-swb_part_eco1 signoff-swb_eco1 own-checks-1.1
+signoff-1.1: build/swb_part/stamps/views.done
 	status=0; \
 	$(MAKE) --no-print-directory build/swb/stamps/final.done > build/swb_flow.log 2>&1 & release_top=$$!; \
 	$(MAKE) --no-print-directory swb_part_eco1-handoff || status=1; \
@@ -217,7 +216,7 @@ signoff-swb_eco1: swb_eco1-handoff eco1-sources
 
 OWN_CHECKS_1_1 = check-scan-swb_part_eco1 check-scan-swb_eco1 check-fourstate-eco1 check-flat-timing-eco1 \
   check-utilization-eco1 check-power-margin-eco1 check-views check-antenna-strict-eco1 check-clock-spread-eco1
-own-checks: $(OWN_CHECKS_1_1)
+own-checks-1.1: $(OWN_CHECKS_1_1)
 .PHONY: $(OWN_CHECKS_1_1)
 
 check-scan-swb_part_eco1: build/swb_part_eco1/stamps/final.done
