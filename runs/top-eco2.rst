@@ -1,0 +1,104 @@
+top-eco2: ECO 2 of the top, its trial on release 1.0's top (run eco2-t1)
+=========================================================================
+
+The demodulator's change is made on the routed top by
+``flow/eco2/top_eco.tcl``. Its first run, eco2-t1, started from release
+1.0's routed top of the release run of 1.1 (top-eco1-v2), at commit
+61cd09f plus the uncommitted script, on 4 threads, before release 1.1's
+top was built. Release 1.1's top differs from 1.0's only by the two clock
+spine buffers that its ECO removes, which the change does not touch. The
+partition views were 1.0's.
+
+Cause and edit
+--------------
+
+The top is synthesized flat, so the shifter has no module name. The script
+takes the logic in the fan-out of the four ``u_regs.demod_shift`` registers
+and in the fan-in of the 32 IQ output registers, up to the nearest
+registers. Before the route, the edit was tried on release 1.1's
+synthesized top and proved against the synthesized patched RTL with
+Yosys (``equiv_make``, ``equiv_simple -seq 2``, internal names hidden,
+clock gates as black boxes): 28,457 points proved, none unproven. The same
+proof on the unedited netlist left 60 points unproven, the saturated
+outputs ``u_demod.saturated_i`` and ``saturated_q``.
+
+.. code-block:: text
+
+   eco2: 507 shifter cells, 26 of them copied
+   eco2: 125 pins reconnected
+   eco2: 0 read data nets over their limit
+   eco2: 8 registers join chain 3 after u_demod.round_i\[0\]$_DFF_P_
+   eco2: repairs on 76 nets, 28431 release nets kept
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco2: 42 new cells, 76 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+
+The 26 copies are the buffers and inverters of the shift bits and four
+decoding gates, which the addend logic and the register read mux also
+use. The 42 new cells are the eight registers, their eight ties and the
+26 copies. The hold repair found 36 endpoints under its margin and added
+no cell. After the route the worst hold at the IQ registers and the new
+ones is +0.10 ns, and the top's worst is the release's +0.04 ns.
+
+The first attempt stopped with ``no clk chain for the new registers``: the
+scan search traced a flop's clock up through at most 32 buffers, and the
+top's clock spine and tree hold more than that in series. The limit is now
+200.
+
+Timing after the route, from the extraction of the output (the slow
+corner at 1.12 and the fast at 0.786 times the nominal capacitance, as the
+ECO stages read it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup (ns)
+     - hold (ns)
+   * - whole top, as the release
+     - 0.00 (the latch to its port)
+     - +0.04
+   * - into the IQ registers (``round_shift`` through the shifter)
+     - +2.48
+     - +0.10
+   * - into ``mix_shift`` and ``round_shift``
+     - +6.29
+     - +0.12
+
+The only electrical violation listed, a fanout of 9 at ``place11057``, is
+the release's own (an antenna diode counted as a load), listed in the
+same way in the extraction of the input.
+
+Read data loads
+---------------
+
+``scripts/macro_pin_load.tcl`` read the SRAMs' ``A_DOUT`` nets, pins and
+wire, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and database
+     - worst
+     - pins over 0.064 pF
+   * - partition of 1.0 (its ECO's extraction)
+     - 52.4 fF, ``u_bank0/u_macro/A_DOUT[33]``
+     - 0 of 256
+   * - partition of 1.1 (its ECO's extraction)
+     - 52.4 fF, the same pin
+     - 0 of 256
+   * - partition of 1.1 (the sign-off command's extraction, fast corner)
+     - 42.1 fF
+     - 0 of 256
+   * - top of 1.0 (this run's extraction of its input)
+     - 33.5 fF, ``u_iqbuf.u_iq1.u_macro/A_DOUT[3]``
+     - 0 of 128
+
+No read data net needs repair, so the partition of 1.2 is release 1.1's
+database. ``scripts/macro_pin_load.py`` on the sign-off run of the
+partition of 1.1 passed at 0.064 pF, and failed with a limit of 0.05 pF
+(``1 pins over 0.05 pF``) and on a missing sign-off folder (``missing
+input .../layout/final.v``).
+
+Not run: the ECO on release 1.1's top, its final, GDS and views, and the
+sign-off command and own checks of either level of 1.2.

@@ -16,8 +16,13 @@ Release 1.0 is commit c1b58ba and is signed off. Release 1.1, ECO 1 on
 the routed databases of 1.0, passed the sign-off command at both levels in
 its record runs, with every own check, but is not released: its release
 run from a clean clone has not yet completed (see "Release 1.1 (ECO 1)"
-below). The rest of this page, from "Targets and
-results" on, describes release 1.0 unless a line names 1.1.
+below). Release 1.2, ECO 2 on the routed databases of 1.1, repairs the
+demodulator's handling of a `DEMOD_SHIFT` write and holds the SRAMs' read
+data pins to their own 0.064 pF. Its RTL, bench, constraints, flow and
+sign-off configurations are in place, and its ECO has run once, on 1.0's
+top, but it is not yet signed off (see "Release 1.2 (ECO 2)" below). `make
+signoff` is 1.2's. The rest of this page, from "Targets and results" on,
+describes release 1.0 unless a line names 1.1 or 1.2.
 
 Release 1.0's release run, one `make signoff-1.0
 SIGNOFF_FLAGS=--release` (then named `make signoff`) from a clean clone with an empty build folder
@@ -99,18 +104,22 @@ What is open in 1.1:
   record top-eco1-v1) stopped twice on faults of the ECO's make targets
   that a cache hides: an ECO stage hashed the release level's stamp before
   that level was built, and the sign-off targets did not make the patched
-  bench. Both are fixed (commits 616c839 and f38e7d1). Up to the sign-off,
-  that run rebuilt 1.0 and both ECO levels from an empty folder, and the
-  partition's measured figures equal the record run's exactly. `make
-  signoff` was then run again in the same folder at commit f38e7d1: SIGNOFF
-  PASS with `--release` at `swb_part_eco1` and `swb_eco1`, each with the
-  record runs' figures, and every own check passed. Since the command ran
-  twice, that is not the release run; the release run must start again from
-  a clean clone and takes about four and a half hours.
-- `make signoff` writes the partition's hand-off views twice at once (its
-  sign-off target and the top's hand-off target both ask for them), a race
-  on `build/handoff/swb_part` that the views check after it did not fault
-  in run top-eco1-v1.
+  bench. Both are fixed (commits 616c839 and f38e7d1). A second `make
+  signoff` in that folder at commit f38e7d1 passed with `--release` at
+  `swb_part_eco1` and `swb_eco1`, with the record runs' figures, and every
+  own check passed; since the command ran twice, that is not the release
+  run. The second attempt, from a clean clone of commit 5fde908 (run
+  record top-eco1-v2), was stopped with the session after 5 h 50 min, in
+  the partition's sign-off, with every stage of 1.0 and of ECO 1 rebuilt.
+  On this machine its stages took about twice as long as in the first
+  attempt, so the whole run needs about 7 hours and must start first in a
+  session on an otherwise quiet machine. The command is now `make
+  signoff-1.1`.
+- `make signoff-1.1` writes the partition's hand-off views twice at once
+  (its sign-off target and the top's hand-off target both ask for them), a
+  race on `build/handoff-1.1/swb_part` that the views check after it did
+  not fault in run top-eco1-v1. Release 1.2's targets make the views as
+  file targets and do not have it.
 
 Weaknesses of 1.1 found so far:
 
@@ -174,6 +183,64 @@ and no clock gate, so its `clk` spread is the release's. In run
 part-eco1-t5 some had joined nets above the leaves and were clocked
 0.5 ns early (skew 1.059 ns).
 
+## Release 1.2 (ECO 2)
+
+Release 1.2 repairs two faults of 1.0 and 1.1 on 1.1's routed databases.
+
+- A write of `DEMOD_SHIFT` after the stop command, while a frame was still
+  demodulated, gave one or two pixels the rounding constant of the old
+  shift with the shift of the new one (up to 16,384 LSB off). The
+  demodulator now carries the shift with each pixel from the stage that
+  forms the rounding constant to the shifter, so a write takes effect from
+  one pixel on (Interface, Combination and demodulation). No other
+  register is read at more than one pipeline stage for the same pixel or
+  event.
+- Sign-off held the SRAMs' `A_DOUT` pins to the design limit of 0.3 pF,
+  since the kit's Liberty states their limit as 6.4e-14 in a picofarad
+  library. The configurations of 1.2 read the corrected Liberty copies
+  that the flow reads, so both levels hold every `A_DOUT` pin to 0.064 pF,
+  where the pins' tables end. `make check-macro-pin-load-eco2` reports the
+  worst load of each level from its sign-off run.
+
+The RTL, bench and constraint changes are the patches in `eco/eco2/`,
+applied after ECO 1's to copies under `build/eco2`. The bench's far run
+gains a phase of six frames, each with one write of `DEMOD_SHIFT` during
+demodulation (15 to 0 and 0 to 15, one cycle later each frame), which
+fails on 1.1's RTL (five frames, nine pixels) and passes on 1.2's
+(Verification, ECO 2 phase). The top's change is made on its routed
+database by `flow/eco2/top_eco.tcl` (Implementation plan, ECO 2). No read
+data net of 1.1 exceeds 0.064 pF (partition 52.4 fF, top 33.5 fF at the
+slow corner, run record top-eco2), so the partition of 1.2 is 1.1's
+database, copied with its views, and the top needs no buffer.
+
+What has run, all recorded in run record top-eco2:
+
+| item | result |
+|---|---|
+| bench, lock and design checks of both ECO 2 configurations | PASS (the far run's new phase included) |
+| equivalence of the edit on 1.1's synthesized top with the synthesized patched RTL (Yosys) | proved at 28,457 points; the unedited netlist fails at 60 |
+| ECO trial on 1.0's routed top (run eco2-t1) | 507 shifter cells, 26 copied, 42 new cells, 76 nets routed again with no violation; setup +2.48 ns into the IQ registers, hold +0.10 ns; the top's worst slacks unchanged |
+| worst `A_DOUT` loads | 52.4 fF (partition, 1.0 and 1.1), 33.5 fF (top, 1.0) |
+
+What is open in 1.2: the ECO on 1.1's routed top, the sign-off command at
+`swb_part_eco2` and `swb_eco2` with `--record`, the own checks on those
+runs, and then the release run (`make signoff` from a clean clone).
+
+Weaknesses of 1.2 found so far:
+
+- The new phase uses one channel a partition, so at shift 15 almost every
+  value is 0 or 1. It tests the switch between two shifts, not rounding at
+  shift 15 in general, and covers pixels 104 to 111 of line 0, where
+  pixels flow every cycle, not the gaps at line starts.
+- A write from 0 to 15 shows the old fault only where y lies from -16,384
+  to -2 or at 16,384 and above; the frames from 15 to 0 catch it every
+  time.
+- A design that applies the write a fixed number of cycles late would pass,
+  since the specification gives no latency for it.
+- The bench runs took 61 s together under this session's load against the
+  declared 40 s (the command notes it and passes). The new phase adds
+  about 27,500 cycles, 2.1% of all runs.
+
 ## Targets and results (release 1.0)
 
 Figures come from the release run of commit c1b58ba (runs part-v9 and
@@ -209,9 +276,9 @@ ECO's 112 buffers.
 
 ## What is closed and what is open
 
-This section is release 1.0's; release 1.1's open items are listed under
-"Release 1.1 (ECO 1)" above, and the sign-off misses of 1.1 stand in
-`signoff/pending`.
+This section is release 1.0's; the open items of releases 1.1 and 1.2 are
+listed under "Release 1.1 (ECO 1)" and "Release 1.2 (ECO 2)" above, and
+their sign-off misses stand in `signoff/pending`, which is empty.
 
 Closed:
 
@@ -312,8 +379,9 @@ Known weaknesses:
   6 mm of wire, and a 700 um spine pitch saved only 0.22 ns (run top-t2).
 - The bank and IQ SRAM Liberty files state the read-data load limit as
   6.4e-14 in a picofarad library. The flow reads corrected copies (64 fF)
-  made under `build/lib`. Sign-off holds the SRAM outputs to each level's
-  design limit of 0.3 pF. The partition's constraints of commit f1246aa
+  made under `build/lib`. Sign-off of 1.0 and 1.1 holds the SRAM outputs
+  to each level's design limit of 0.3 pF; sign-off of 1.2 reads the
+  corrected copies and holds them to 0.064 pF. The partition's constraints of commit f1246aa
   gave no design limit, so run part-f1 held the bank outputs to none; their
   largest load is 44.2 fF at the slow corner (run part-e5). The limit was
   added in commit 23ed264.
@@ -367,9 +435,11 @@ is read from `PDK_ROOT`.
 | `make swb_part-place`, `make swb-place` | one level through detailed placement |
 | `make swb_part-views` | the partition's abstract and one Liberty view per corner |
 | `make LEVEL-eco` | a level's ECO on its routed database (extraction, repairs, routing of the changed nets) |
-| `make handoff` | release 1.1: both levels' GDS, LEF with antenna data, Liberty of both modes at three corners, netlists, SPEF of each corner and SDC of each mode under `build/handoff/` |
-| `make signoff` | release 1.1: release 1.0's stages, ECO 1 on both levels with their hand-off views, the sign-off command at `swb_part_eco1` and `swb_eco1`, then the own checks on the ECO's databases |
-| `make own-checks` | release 1.1: scan shift, four-state, flat timing, utilization, IR and current density, hand-off views, stricter antenna reading, clock spread |
+| `make handoff` | release 1.2: both levels' GDS, LEF with antenna data, Liberty of both modes at three corners, netlists, SPEF of each corner and SDC of each mode under `build/handoff/` |
+| `make signoff` | release 1.2: the stages of 1.0 and ECO 1, ECO 2 on both levels with their hand-off views, the sign-off command at `swb_part_eco2` and `swb_eco2`, then the own checks on the ECO's databases |
+| `make own-checks` | release 1.2: scan shift, four-state, flat timing, utilization, IR and current density, hand-off views, stricter antenna reading, clock spread, read data loads |
+| `make swb_part_eco2-eco`, `make swb_eco2-STAGE` | ECO 2: the partition's copy of 1.1, and one stage of the top (synth, eco, final, gds, views) |
+| `make signoff-1.1`, `make handoff-1.1`, `make own-checks-1.1` | the same for release 1.1, with its views under `build/handoff-1.1/` |
 | `make LEVEL-STAGE` for `swb_part_eco1` and `swb_eco1` | one stage of ECO 1 (synth, eco, final, gds, views) |
 | `make signoff-1.0`, `make handoff-1.0`, `make own-checks-1.0` | the same for release 1.0, with its views under `build/handoff-1.0/` |
 | `make check-views-spoiled` | shows each part of the 1.1 views check, the antenna data included, failing on a spoiled view (`check-views-spoiled-1.0` for 1.0's) |
