@@ -3,9 +3,9 @@ top-eco2: ECO 2 of the top, its trial on release 1.0's top (run eco2-t1)
 
 The demodulator's change is made on the routed top by
 ``flow/eco2/top_eco.tcl``. Its first run, eco2-t1, started from release
-1.0's routed top of the release run of 1.1 (top-eco1-v2), at commit
-61cd09f plus the uncommitted script, on 4 threads, before release 1.1's
-top was built. Release 1.1's top differs from 1.0's only by the two clock
+1.0's routed top of the release run of 1.1 (top-eco1-v2), with the script
+as committed in 93e6384, on 4 threads, before release 1.1's top was
+built. Release 1.1's top differs from 1.0's only by the two clock
 spine buffers that its ECO removes, which the change does not touch. The
 partition views were 1.0's.
 
