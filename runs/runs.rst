@@ -9,7 +9,7 @@ they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
 part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
 top-v1, top-e2 in top-e1, part-v2 in top-v2, part-v3 in top-v3, part-v4 in top-v4,
 part-v5 in top-v5, part-v6, part-v7 and top-v7 in top-v6, and part-v9 in
-top-v9 (no run is named part-v8), and the ECO 1 runs part-eco1-t1 to t7 in part-eco1, top-eco1-t1 and t2 in top-eco1, and part-eco1-v1 in top-eco1-v1, part-eco1-v2 in top-eco1-v2, and the ECO 2 run eco2-t1 in top-eco2. Rows with a routed
+top-v9 (no run is named part-v8), and the ECO 1 runs part-eco1-t1 to t7 in part-eco1, top-eco1-t1 and t2 in top-eco1, and part-eco1-v1 in top-eco1-v1, part-eco1-v2 in top-eco1-v2, and the ECO 2 runs eco2-t1 and eco2-t2 in top-eco2. Rows with a routed
 database give the sign-off command's figures (extracted parasitics, every
 corner). The top reads the partition's views, written from its routed
 database by ``make swb_part-views`` into the partition's results folder.
@@ -729,6 +729,16 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 5fde908
    * - eco2-t1
      - swb, ECO 2 trial on top-eco1-v2's release 1.0 top with 1.0's partition views
+     - ECO routed with no violation and extracted (run record top-eco2)
+     - 0.00
+     - 0
+     - +0.04
+     - 
+     - 0
+     - 
+     - 93e6384
+   * - eco2-t2
+     - swb, ECO 2 on top-eco1-v2's release 1.1 top with 1.1's partition views (``make swb_eco2-eco``)
      - ECO routed with no violation and extracted (run record top-eco2)
      - 0.00
      - 0

@@ -100,5 +100,19 @@ partition of 1.1 passed at 0.064 pF, and failed with a limit of 0.05 pF
 (``1 pins over 0.05 pF``) and on a missing sign-off folder (``missing
 input .../layout/final.v``).
 
-Not run: the ECO on release 1.1's top, its final, GDS and views, and the
-sign-off command and own checks of either level of 1.2.
+Run eco2-t2: the ECO on release 1.1's top
+------------------------------------------
+
+``make swb_part_eco2-eco swb_eco2-synth`` and then ``make swb_eco2-eco
+NUM_CORES=4`` ran in this session's cache, on copies of the release run's
+(top-eco1-v2) levels of 1.0 and 1.1, at commit 93e6384. Only the ECO 2
+stages ran; every stage of 1.0 and 1.1 kept its stamp. The ECO made the
+same edit as eco2-t1 (507 shifter cells, 26 copied, 125 pins reconnected,
+the eight registers after ``u_demod.round_i[0]`` in chain 3, 42 new cells,
+76 nets routed again), the detailed router ended with no violation, and
+the extraction of the output reads the release's worst slacks, 0.00 ns
+of setup and +0.04 ns of hold, with the release's one fanout entry at
+``place11057``.
+
+Not run: the final, GDS and views stages of eco2-t2, and the sign-off
+command and own checks of either level of 1.2.

@@ -19,8 +19,8 @@ run from a clean clone has not yet completed (see "Release 1.1 (ECO 1)"
 below). Release 1.2, ECO 2 on the routed databases of 1.1, repairs the
 demodulator's handling of a `DEMOD_SHIFT` write and holds the SRAMs' read
 data pins to their own 0.064 pF. Its RTL, bench, constraints, flow and
-sign-off configurations are in place, and its ECO has run once, on 1.0's
-top, but it is not yet signed off (see "Release 1.2 (ECO 2)" below). `make
+sign-off configurations are in place, and its ECO has run on 1.0's top and
+on 1.1's (runs eco2-t1 and eco2-t2), but it is not yet signed off (see "Release 1.2 (ECO 2)" below). `make
 signoff` is 1.2's. The rest of this page, from "Targets and results" on,
 describes release 1.0 unless a line names 1.1 or 1.2.
 
@@ -220,11 +220,13 @@ What has run, all recorded in run record top-eco2:
 | bench, lock and design checks of both ECO 2 configurations | PASS (the far run's new phase included) |
 | equivalence of the edit on 1.1's synthesized top with the synthesized patched RTL (Yosys) | proved at 28,457 points; the unedited netlist fails at 60 |
 | ECO trial on 1.0's routed top (run eco2-t1) | 507 shifter cells, 26 copied, 42 new cells, 76 nets routed again with no violation; setup +2.48 ns into the IQ registers, hold +0.10 ns; the top's worst slacks unchanged |
+| ECO on 1.1's routed top (run eco2-t2, `make swb_eco2-eco`) | the same edit, routed with no violation; the top's worst slacks are the release's (0.00 ns setup, +0.04 ns hold) |
 | worst `A_DOUT` loads | 52.4 fF (partition, 1.0 and 1.1), 33.5 fF (top, 1.0) |
 
-What is open in 1.2: the ECO on 1.1's routed top, the sign-off command at
-`swb_part_eco2` and `swb_eco2` with `--record`, the own checks on those
-runs, and then the release run (`make signoff` from a clean clone).
+What is open in 1.2: the final, GDS and views stages of the top's ECO, the
+sign-off command at `swb_part_eco2` and `swb_eco2` with `--record`, the own
+checks on those runs, and then the release run (`make signoff` from a
+clean clone).
 
 Weaknesses of 1.2 found so far:
 
