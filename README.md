@@ -417,9 +417,13 @@ checks of both ECO 1 configurations, and passed so from a clean clone with
 an empty HOME on commit 346a12c (20 minutes; the clone has no lock beside
 it, so the lock check read not applicable there), and again on commit
 89b0878, with the ECO's sizing step, the leaf joins and the withdrawn-write
-check of the bench (23 minutes, beside two sign-off runs). The commits
-after it change documents, records and the Makefile's ECO and sign-off
-targets, which CI does not run.
+check of the bench (23 minutes, beside two sign-off runs). It now also
+runs the lock, design and bench checks of both ECO 2 configurations. From
+a clean clone of commit 347b3ba with an empty HOME, beside a release run
+and an ECO run, every sign-off part of CI passed, the ECO 2 configurations
+included; its flow part was still in the partition's floorplan when this
+page was last written, so CI as a whole has not been seen to pass on the
+ECO 2 commits.
 
 ## Use
 
