@@ -4,9 +4,9 @@ top-eco1-v2: the second release run of 1.1 (runs part-eco1-v2 and top-eco1-v2)
 Commit 5fde908 was cloned into a new folder on a new machine, with
 ``build/`` a link to an empty folder, and ``make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--release`` was started on it at 20:28. For its first three
-hours two helper jobs of this session (Verilator builds and bench runs of
-the ECO 2 phase, a Yosys equivalence proof) ran beside it, and from 01:02
-the ECO 2 trial eco2-t1 on 4 threads. The run was stopped with the session
+hours other jobs ran beside it (Verilator builds and bench runs of the
+ECO 2 phase, a Yosys equivalence proof), from 01:02 the ECO 2 runs eco2-t1
+and eco2-t2 on 4 threads, and from 01:36 a CI run. The run was stopped with the session
 at about 02:15, in the partition's sign-off, so it is not the release run
 of 1.1.
 
