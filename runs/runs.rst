@@ -709,7 +709,7 @@ database by ``make swb_part-views`` into the partition's results folder.
      - f38e7d1
    * - part-eco1-v2
      - swb_part, second release run of 1.1 from a clean clone (commit 5fde908)
-     - ECO rebuilt from an empty folder; stopped with the session in the sign-off with ``--release``, ten checks passed (run record top-eco1-v2)
+     - ECO rebuilt from an empty folder; stopped with the session in the sign-off with ``--release``, 27 checks passed and none failed (run record top-eco1-v2)
      - 
      - 
      - 

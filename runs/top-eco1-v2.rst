@@ -36,8 +36,12 @@ of 1.1.
      - 01:35
      - 13 min
    * - partition sign-off with ``--release``
-     - not reached its end; lock, design, size, structure, equiv, crossings,
-       bench, antenna, grid and placement had passed by 01:37
+     - not reached its end; by 02:06, 27 checks had passed and none had
+       failed (lock, design, size, structure, equiv, crossings, bench,
+       antenna, grid, placement, frozen, coverage, macros, routing,
+       parasitics, electrical, slack, corners, constrained, clocks,
+       exceptions, sdc, power, drc, rtl, ir, lvs), with gatesim, mutants
+       and record still running
      - 21 min
 
 Every stage took about twice as long as in the first attempt, which ran

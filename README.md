@@ -110,7 +110,9 @@ What is open in 1.1:
   own check passed; since the command ran twice, that is not the release
   run. The second attempt, from a clean clone of commit 5fde908 (run
   record top-eco1-v2), was stopped with the session after 5 h 50 min, in
-  the partition's sign-off, with every stage of 1.0 and of ECO 1 rebuilt.
+  the partition's sign-off (27 checks passed, none failed, gatesim,
+  mutants and record still running), with every stage of 1.0 and of ECO 1
+  rebuilt.
   On this machine its stages took about twice as long as in the first
   attempt, so the whole run needs about 7 hours and must start first in a
   session on an otherwise quiet machine. The command is now `make
