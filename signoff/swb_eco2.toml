@@ -23,11 +23,28 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_demod.mix_shift*", "u_demod.round_shift*"]
 reason = "the demodulator's new shift registers of the mixer and rounding stages hang on the release's clock leaves of those stages"
 
-# GOALS
+# The ECO adds 42 cells in runs eco2-t1 and eco2-t2: the eight shift
+# registers, their eight ties and 26 copies of shifter cells that other
+# logic shares. Its antenna repair and hold repair may add a few more.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+# Every release cell is locked while the new cells are placed.
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[goal]]
+figure = "cells_removed"
+max = 0
+
+# The ECO routes 76 nets again; the detailed router also moves the wires
+# of neighbours while it clears its violations, which no run of 1.2 has
+# counted yet.
+[[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 400
 
 # The kit's extra rules take over two hours a deck on one core on the top's
 # GDS. A record run of 1.1 runs them; a release run of this size leaves them
