@@ -197,7 +197,7 @@ signoff-swb_eco2: swb_eco2-handoff eco2-sources
 
 OWN_CHECKS_1_2 = check-scan-swb_part_eco2 check-scan-swb_eco2 check-fourstate-eco2 check-flat-timing-eco2 \
   check-utilization-eco2 check-power-margin-eco2 check-views-eco2 check-antenna-strict-eco2 \
-  check-clock-spread-eco2 check-macro-pin-load-eco2
+  check-clock-spread-eco2 check-macro-pin-load-eco2 check-part-unchanged-eco2
 own-checks: $(OWN_CHECKS_1_2)
 .PHONY: $(OWN_CHECKS_1_2)
 
@@ -242,6 +242,11 @@ check-clock-spread-eco2:
 	  --top-spef 'build/signoff/swb_eco2/parasitics/{corner_name}.spef' \
 	  --part-view '$(R_PART_ECO2)/swb_part_{corner}.lib' \
 	  --signoff-report 'build/signoff/{level}_eco2/report.json'
+
+# The partition of 1.2 is 1.1's database: its sign-off reads 1.1's files,
+# and the hand-off the copies, so the copies are held to them.
+check-part-unchanged-eco2: build/swb_part_eco2/stamps/eco.done
+	$(PYTHON) scripts/files_equal.py --label swb_part_eco2 $(R_PART_ECO1) $(R_PART_ECO2) $(PART_ECO2_FILES)
 
 # the worst load on the SRAMs' read data pins of each level
 check-macro-pin-load-eco2:
