@@ -887,7 +887,10 @@ netlist:
 The synthesized netlist of the patched RTL is the sign-off's reference for
 equivalence. The partition's RTL is unchanged, and its read data nets meet
 0.064 pF as routed, so its routed database is release 1.1's, copied into
-its own folder with its views.
+its own folder with its views. The partition's sign-off reads 1.1's files,
+and an own check holds the copies to them byte for byte. Its frozen table
+is 1.1's, against release 1.0's partition, with ECO 1's goals, since the
+sign-off command refuses a start database equal to the final layout.
 
 Budgets
 -------

@@ -747,3 +747,43 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 
      - 93e6384
+   * - part-eco1-v3
+     - swb_part, third release run of 1.1 from a clean clone (commit 9db26a7)
+     - release 1.0's partition to its views (2 h 39 min); ECO 1 stopped in its ECO script at 06:06 (run record top-eco1-v3)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9db26a7
+   * - top-eco1-v3
+     - swb, third release run of 1.1 (commit 9db26a7)
+     - release 1.0's top stopped in its detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9db26a7
+   * - eco2-t3
+     - swb, ECO 2 on release 1.1's top at 8 threads (``make swb_eco2-views NUM_CORES=8``)
+     - ECO, final, GDS, views and hand-off views; stricter antenna reading PASS (run record top-eco2)
+     - 0.00
+     - 0
+     - +0.04
+     - 
+     - 0
+     - 
+     - 9db26a7
+   * - part-eco2-t1
+     - swb_part_eco2, record sign-off (``--record``)
+     - SIGNOFF FAIL on frozen (a start equal to the final layout) and goals; every other check passed, figures equal to part-eco1-t7's
+     - +0.045
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 
+     - 9db26a7

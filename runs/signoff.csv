@@ -57,3 +57,18 @@ swb_part_eco1,setup_slack_ns,0.045218
 swb_part_eco1,synth_cells,61546
 swb_part_eco1,timed_endpoints,28528
 swb_part_eco1,wire_length_um,3.4313e+06
+swb_part_eco2,bench_frame_cycles,1253
+swb_part_eco2,bench_mute_frame_cycles,9252
+swb_part_eco2,cell_area_um2,1.09319e+06
+swb_part_eco2,core_area_um2,2.78027e+06
+swb_part_eco2,die_area_um2,2.80911e+06
+swb_part_eco2,excepted_endpoints,8430
+swb_part_eco2,exceptions,10
+swb_part_eco2,hold_slack_ns,0.050406
+swb_part_eco2,max_delays_ns,48.695
+swb_part_eco2,period_ns,8.695
+swb_part_eco2,power_mw,63.972
+swb_part_eco2,setup_slack_ns,0.045218
+swb_part_eco2,synth_cells,61546
+swb_part_eco2,timed_endpoints,28528
+swb_part_eco2,wire_length_um,3.4313e+06

@@ -116,3 +116,85 @@ of setup and +0.04 ns of hold, with the release's one fanout entry at
 
 Not run: the final, GDS and views stages of eco2-t2, and the sign-off
 command and own checks of either level of 1.2.
+
+Run eco2-t3: the ECO at 8 threads, to its views and hand-off
+-------------------------------------------------------------
+
+The release runs build at 8 threads, so the ECO stage of eco2-t2 (4
+threads) was run again: ``make swb_eco2-views NUM_CORES=8`` in the same
+cache at commit 9db26a7, from 02:41 to 02:59, with the ECO stage's stamp
+removed. Only the ECO 2 stages ran (eco, final, GDS, views). The edit was
+eco2-t2's (507 shifter cells, 26 copied, 125 pins, 42 new cells, 76 nets
+routed again), the detailed router ended with no violation, and the worst
+slacks are the release's, 0.00 ns of setup and +0.04 ns of hold. ``make
+swb_part_eco2-handoff swb_eco2-handoff`` then wrote both levels' hand-off
+views, and the stricter antenna reading of the top's GDS passed (302
+markers between 200 and 220 accepted, worst 207.0, as in 1.1).
+
+Record runs of 1.2 (part-eco2-t1, part-eco2-t2, top-eco2-t3)
+--------------------------------------------------------------
+
+``make signoff-swb_part_eco2 SIGNOFF_FLAGS=--record`` (part-eco2-t1, from
+03:06 to 05:24) failed two checks, every other one passing, the kit's
+extra DRC rules included (8,252 s):
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 86 s
+           error run: frozen.start is the final layout itself
+   ERROR goals        2 of 6 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+   SIGNOFF FAIL swb_part_eco2 (not signed off): 28 passed; failed: frozen, goals
+
+The partition of 1.2 is 1.1's database, and the command compares the
+start with the final layout by content (a copy in the level's own folder
+was refused in the same way), so a frozen table against 1.1 has nothing
+to compare. Commit a9b0e67 gives the partition 1.1's frozen table, against
+release 1.0's partition, with ECO 1's goals; ``--only frozen,goals`` on it
+passed frozen (7 of 7) and every goal but the die area, which that run
+does not measure. ``make check-part-unchanged-eco2`` holds the hand-off
+copies to 1.1's files (13 files equal). The run's figures, written to
+``runs/signoff.csv``, equal those of 1.1's record run part-eco1-t7 in every
+digit (setup +0.045218 ns, hold +0.050406 ns, 63.972 mW, 1,253 and 9,252
+frame cycles).
+
+The top's record run (top-eco2-t3, ``make signoff-swb_eco2
+SIGNOFF_FLAGS=--record``) started at 05:24 and read part-eco2-t1's report.
+The partition's second record run (part-eco2-t2, with commit a9b0e67's
+configuration, ``--out build/signoff/swb_part_eco2_rec``) started at 05:50.
+Their state at the session's landing is given below.
+
+Own checks of 1.2 on these runs
+-------------------------------
+
+Run at commit 9db26a7 and a9b0e67 on eco2-t3's databases and on the
+sign-off folders of part-eco2-t1 and top-eco2-t3 (the top's timing and
+extraction were complete):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS (both levels; 25 chains at the top, the 8 new flops in chain 3)
+   FOURSTATE PASS
+   UTILIZATION PASS     52.60% (band 51.5 to 53.1%)
+   CHECK_VIEWS PASS     every arc within 0.25 ps, tolerance 1 ps
+   FLAT TIMING PASS     func slow: flip-flops and macros +0.045 ns, latch to port +0.498 ns;
+                        shift slow +0.208 ns; hold +0.143 ns slow, +0.046 ns fast
+   MACRO PIN LOAD PASS  swb_part 52.4 fF slow, 42.1 fF fast (u_bank0/u_macro/A_DOUT[33]);
+                        swb 33.5 fF slow, 27.3 fF fast (u_iqbuf.u_iq1.u_macro/A_DOUT[3])
+   FILES EQUAL PASS     swb_part_eco2, 13 files equal to 1.1's
+   CLOCK SPREAD FAIL    cannot read the sign-off report build/signoff/swb_eco2/report.json
+
+The clock spread check ran while the top's sign-off was still running and
+failed on its missing report, as it should. Its table was written: the
+insertion delays are 1.1's within a picosecond (partition ``clk`` 2.291
+to 2.814 ns slow; top registers 4.768 to 6.182 ns slow over 4,408 clock
+pins, the eight new flops included). It and the IR and current density check, which also
+reads both reports, are to run again once the top's record run has ended.
+
+The top's antenna check in the sign-off command notes ``not checked, for
+want of ANTENNAGATEAREA in the LEF: the inputs of swb_part``. The top's
+database carries the partition master that its 1.0 flow read, from 1.0's
+views without antenna data (0 of its 176 inputs have a gate antenna model
+in the ECO's 6_final.odb), although 1.1's views have them. The partition
+inputs at the top are therefore held only by the stricter antenna reading
+of the top's GDS, in 1.1 as in 1.2.

@@ -19,8 +19,12 @@ run from a clean clone has not yet completed (see "Release 1.1 (ECO 1)"
 below). Release 1.2, ECO 2 on the routed databases of 1.1, repairs the
 demodulator's handling of a `DEMOD_SHIFT` write and holds the SRAMs' read
 data pins to their own 0.064 pF. Its RTL, bench, constraints, flow and
-sign-off configurations are in place, and its ECO has run on 1.0's top and
-on 1.1's (runs eco2-t1 and eco2-t2), but it is not yet signed off (see "Release 1.2 (ECO 2)" below). `make
+sign-off configurations are in place, and its ECO has run on 1.1's top to
+its views at the release runs' thread count (run eco2-t3). Its partition's
+record run passed every check but the frozen table and the goals that
+it measures, which are corrected;
+its record runs and its release run are still to end, so it is not yet
+signed off (see "Release 1.2 (ECO 2)" below). `make
 signoff` is 1.2's. The rest of this page, from "Targets and results" on,
 describes release 1.0 unless a line names 1.1 or 1.2.
 
@@ -113,10 +117,14 @@ What is open in 1.1:
   the partition's sign-off (27 checks passed, none failed, gatesim,
   mutants and record still running), with every stage of 1.0 and of ECO 1
   rebuilt.
-  On this machine its stages took about twice as long as in the first
-  attempt, so the whole run needs about 7 hours and must start first in a
-  session on an otherwise quiet machine. The command is now `make
-  signoff-1.1`.
+  The third attempt, `make signoff-1.1` from a clean clone of commit
+  9db26a7 (run record top-eco1-v3), was stopped after 3 h 26 min, with
+  the partition of 1.0 built and the top of 1.0 in its detailed route:
+  the record runs of 1.2 ran beside it, and at that load it could not end
+  within the session. Each attempt shows the same thing: the run needs the
+  machine to itself from its start to its end. At the first attempt's
+  pace, beside one other run, its steps add up to about four and a half
+  hours (an estimate); beside several they took up to seven.
 - `make signoff-1.1` writes the partition's hand-off views twice at once
   (its sign-off target and the top's hand-off target both ask for them), a
   race on `build/handoff-1.1/swb_part` that the views check after it did
@@ -160,7 +168,7 @@ The hand-off corrections of 1.1 and where they stand:
 |---|---|
 | top's functional setup beside the latch | flat timing and the README give the worst flip-flop and macro slack (+0.214 ns at the top, +0.045 ns flat in 1.1) and the latches' paths to their ports (+0.437 ns at the top) |
 | integration notes brought to the release figures | done with the figures of 1.1's record runs (tap currents, power, clock spread, setup beside the latch, views, antenna and extra DRC rules); the release run is to confirm them |
-| antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's values |
+| antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's LEF for its macro checks, but its antenna check reads the top's database, whose partition master is 1.0's view without antenna data, so the stricter antenna reading of the GDS holds those inputs |
 | clock spread | `scripts/clock_spread.py` (`make check-clock-spread-eco1`), table below |
 | extra DRC rules on the top | no marker on the 1.1 top in its record run top-eco1-t2 (10,910 s, most of it in one deck on one core), as on the 1.0 top (run top-drc1); nothing to fix |
 | two unloaded spine buffers | removed by the top's ECO (`flow/eco1/remove_unloaded.tcl`); the 1.0 spine script makes a strip tap for every leaf before assigning sinks, and its next base release must remove taps left without sinks and stop when a spine buffer drives nothing |
@@ -224,11 +232,28 @@ What has run, all recorded in run record top-eco2:
 | ECO trial on 1.0's routed top (run eco2-t1) | 507 shifter cells, 26 copied, 42 new cells, 76 nets routed again with no violation; setup +2.48 ns into the IQ registers, hold +0.10 ns; the top's worst slacks unchanged |
 | ECO on 1.1's routed top (run eco2-t2, `make swb_eco2-eco`) | the same edit, routed with no violation; the top's worst slacks are the release's (0.00 ns setup, +0.04 ns hold) |
 | worst `A_DOUT` loads | 52.4 fF (partition, 1.0 and 1.1), 33.5 fF (top, 1.0) |
+| ECO at 8 threads, the release runs' count, to its views (run eco2-t3, `make swb_eco2-views NUM_CORES=8`) | the same edit, routed with no violation, worst slacks 0.00 / +0.04 ns; hand-off views of both levels written; stricter antenna reading of the top's GDS PASS (302 markers between 200 and 220, worst 207.0) |
+| partition record run part-eco2-t1 (`--record`) | SIGNOFF FAIL on frozen and goals only: the command refuses a frozen start equal to the final layout, and 1.2's partition is 1.1's database. Every other check passed, the kit's extra DRC rules included; its figures, now in `runs/signoff.csv`, equal 1.1's record in every digit (setup +0.045218 ns, hold +0.050406 ns, 63.972 mW) |
+| partition frozen table (commit a9b0e67) | 1.1's table, against 1.0's partition, with ECO 1's goals; `--only frozen,goals` passed frozen and every goal it measures. `make check-part-unchanged-eco2` holds the hand-off copies to 1.1's files (13 files equal; seen failing on an edited copy, a missing file and an empty list) |
+| own checks on eco2-t3 and the record runs' folders | scan shift (both levels), four-state, utilization (52.60%), views (within 0.25 ps), flat timing (func slow +0.045 ns for flip-flops and macros, +0.498 ns latch to port; shift +0.208 ns; hold +0.143 ns slow, +0.046 ns fast) and read data loads (partition 52.4 / 42.1 fF, top 33.5 / 27.3 fF, slow / fast) PASS |
 
-What is open in 1.2: the final, GDS and views stages of the top's ECO, the
-sign-off command at `swb_part_eco2` and `swb_eco2` with `--record`, the own
-checks on those runs, and then the release run (`make signoff` from a
-clean clone).
+Figures of this table come from commit 9db26a7's flow (a9b0e67 for the
+frozen table) in this checkout's cache (run record top-eco2).
+
+What is open in 1.2:
+
+- The record runs. The top's (top-eco2-t3) and the partition's second,
+  with commit a9b0e67's frozen table (part-eco2-t2), had not ended at the
+  landing of this session: every check of the top but DRC (the kit's extra
+  rules, about three hours) had passed. The top's run reads the first
+  partition run's report, which failed, so its levels check will fail
+  until the top runs again after a passing partition run.
+- The clock spread check and the IR and current density check on those
+  runs: each reads both levels' sign-off reports.
+- The goals of `swb_eco2` are set from eco2-t1 and eco2-t2, not yet from a
+  record run.
+- The release run, `make signoff` from a clean clone, which needs the
+  record runs first and, like 1.1's, the machine to itself.
 
 Weaknesses of 1.2 found so far:
 
@@ -244,6 +269,13 @@ Weaknesses of 1.2 found so far:
 - The bench runs took 61 s together under this session's load against the
   declared 40 s (the command notes it and passes). The new phase adds
   about 27,500 cycles, 2.1% of all runs.
+- The sign-off command's antenna check at the top notes `not checked, for
+  want of ANTENNAGATEAREA in the LEF: the inputs of swb_part`. The top's
+  database carries the partition master that its 1.0 flow read from 1.0's
+  views, which have no antenna data (0 of 176 inputs with a gate antenna
+  model in the ECO's database), so the partition inputs at the top are
+  held only by the stricter antenna reading of the top's GDS. The same
+  holds for 1.1.
 
 ## Targets and results (release 1.0)
 
@@ -445,7 +477,7 @@ is read from `PDK_ROOT`.
 | `make LEVEL-eco` | a level's ECO on its routed database (extraction, repairs, routing of the changed nets) |
 | `make handoff` | release 1.2: both levels' GDS, LEF with antenna data, Liberty of both modes at three corners, netlists, SPEF of each corner and SDC of each mode under `build/handoff/` |
 | `make signoff` | release 1.2: the stages of 1.0 and ECO 1, ECO 2 on both levels with their hand-off views, the sign-off command at `swb_part_eco2` and `swb_eco2`, then the own checks on the ECO's databases |
-| `make own-checks` | release 1.2: scan shift, four-state, flat timing, utilization, IR and current density, hand-off views, stricter antenna reading, clock spread, read data loads |
+| `make own-checks` | release 1.2: scan shift, four-state, flat timing, utilization, IR and current density, hand-off views, stricter antenna reading, clock spread, read data loads, the partition's copies against 1.1's files |
 | `make swb_part_eco2-eco`, `make swb_eco2-STAGE` | ECO 2: the partition's copy of 1.1, and one stage of the top (synth, eco, final, gds, views) |
 | `make signoff-1.1`, `make handoff-1.1`, `make own-checks-1.1` | the same for release 1.1, with its views under `build/handoff-1.1/` |
 | `make LEVEL-STAGE` for `swb_part_eco1` and `swb_eco1` | one stage of ECO 1 (synth, eco, final, gds, views) |
