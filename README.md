@@ -95,7 +95,7 @@ check passes on the databases of both runs. `signoff/pending` is empty.
 | partition sign-off | SIGNOFF PASS with `--record`: DRC with the kit's extra rules, LVS, equivalence, RTL, gate-level bench, coverage (99.6% of lines and branches) and mutants (90% and 90%) included | SIGNOFF PASS |
 | top sign-off | SIGNOFF PASS with `--record`, the kit's extra DRC rules included (no marker, 10,910 s), LVS, levels, coverage (99.4% and 99.2%) and mutants (100% and 100%) | SIGNOFF PASS |
 | top power at peak, IR drop at peak (top's share) | 303.2 mW, 0.549% | 300.3 mW, 0.543% |
-| IR drop of both levels at 1.25 times peak, worst strap and via (`check-power-margin`) | VDD 9.53 mV (0.794%), VSS 8.14 mV (0.678%); Metal1 VSS rail at (1,724, 1,777) at 30.0%, TopVia2 at (6,773, 1,666) at 3.6%, both of the DC limit | 0.786% on VDD, 29.6% and 3.6% |
+| IR drop of both levels at 1.25 times peak, worst strap and via (`check-power-margin`) | VDD 9.53 mV (0.794%), VSS 8.14 mV (0.678%); Metal1 VSS rail of the top at (1,724, 1,777) at 30.0%, the partition's VSS via stack (Via1 to Via3) at (886.80, 971.46) at 4.0%, both of the DC limit | 0.786% on VDD, 29.6% and 4.0% |
 | hand-off LEF antenna data | 256 partition pins, 692 top pins, held to the databases by `make check-views` (PASS) | none |
 | scan shift (both levels) | every chain, the 96 new flops included | every chain |
 | stricter antenna reading of the top's GDS | PASS, 302 markers between 200 and 220 accepted, worst 207.0 | 294 markers, worst 207.0 |
@@ -298,7 +298,7 @@ ECO's 112 buffers.
 | slew, capacitance, fanout | Liberty and SDC limits | met at both levels (the sign-off command counts antenna diodes as capacitance, not fanout) | part-v9, top-v9 |
 | clock skew and slew | registers on port paths near the mean, 150 ps clock slew | met at both levels (worst clock slew 95.5 ps in the partition, 87.8 ps at the top) | part-v9, top-v9 |
 | static IR drop | 2% a rail at 1.25 times peak power, levels added | both levels added at 1.25 times peak: 0.786% on VDD (9.4 mV), 0.671% on VSS; each level under 0.8% at peak (partition 0.091%, top 0.543%) | part-v9, top-v9 |
-| current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 VSS rail at x 1,724 um, y 1,777 um at 29.6% of the DC limit, worst via the TopVia2 array of the tap at x 6,773 um at 3.6% of it (`make check-power-margin`) | part-v9, top-v9 |
+| current density on straps and vias | under 70% of the DC limit at 1.25 times peak power | worst strap a top Metal1 VSS rail at x 1,724 um, y 1,777 um at 29.6% of the DC limit, worst via the partition's VSS via stack (Via1 to Via3) at x 886.80 um, y 971.46 um at 4.0% of it (`make check-power-margin`) | part-v9, top-v9 |
 | power | peak, every SRAM accessed each cycle | partition 63.2 mW; top 300.3 mW in all | part-v9, top-v9 |
 | antennas | none over the rule | none at either level in the sign-off command, which reads no antenna values at the partitions' pins; in the stricter reading of the top's GDS none over 220 (294 markers between 200 and 220, which that reading accepts), against 12 in run top-v4 (one gate at 433.8), 148 in run top-v1 and 22 in run top-v2 | part-v9, top-v9 |
 | DRC and LVS | kit decks, no waiver | both levels pass; the top with the partitions and SRAMs as black boxes and without the kit's extra rules, density not checked at either level | part-v9, top-v9 |
