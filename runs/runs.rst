@@ -787,3 +787,13 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 
      - 9db26a7
+   * - top-eco2-f1
+     - swb_eco2, figures of the record (``--record --only`` the eight checks that give them), eco2-t3's databases
+     - SIGNOFF PARTIAL, 8 of 8 checks PASS; 15 figures written to ``runs/signoff.csv`` (run record top-eco2)
+     - 0.000
+     - 0
+     - +0.046
+     - 
+     - 
+     - 
+     - 60f1c96

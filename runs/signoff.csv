@@ -28,6 +28,21 @@ swb_eco1,setup_slack_ns,0
 swb_eco1,synth_cells,16891
 swb_eco1,timed_endpoints,22686
 swb_eco1,wire_length_um,2.39945e+06
+swb_eco2,bench_frame_cycles,1253
+swb_eco2,bench_mute_frame_cycles,9252
+swb_eco2,cell_area_um2,576825
+swb_eco2,core_area_um2,1.61682e+07
+swb_eco2,die_area_um2,1.64988e+07
+swb_eco2,excepted_endpoints,4148
+swb_eco2,exceptions,10
+swb_eco2,hold_slack_ns,0.04645
+swb_eco2,max_delays_ns,48.695
+swb_eco2,period_ns,8.695
+swb_eco2,power_mw,303.235
+swb_eco2,setup_slack_ns,0
+swb_eco2,synth_cells,17021
+swb_eco2,timed_endpoints,22718
+swb_eco2,wire_length_um,2.40533e+06
 swb_part,bench_frame_cycles,1253
 swb_part,cell_area_um2,1.08255e+06
 swb_part,core_area_um2,2.78027e+06

@@ -162,7 +162,43 @@ The top's record run (top-eco2-t3, ``make signoff-swb_eco2
 SIGNOFF_FLAGS=--record``) started at 05:24 and read part-eco2-t1's report.
 The partition's second record run (part-eco2-t2, with commit a9b0e67's
 configuration, ``--out build/signoff/swb_part_eco2_rec``) started at 05:50.
-Their state at the session's landing is given below.
+Both were stopped by the end of that session, with no report written. By
+then the top's run had passed every check but DRC, whose two longest decks
+of the kit's extra rules (extra0 and extra4) had run for 2 h 46 min; the
+partition's had passed every check up to the mutants, with DRC still
+running.
+
+Top figures run (top-eco2-f1)
+-----------------------------
+
+At commit 60f1c96, on eco2-t3's databases in this checkout's cache, the
+top's sign-off was run for the checks that give the figures of
+``runs/signoff.csv`` alone, at 3 jobs, beside the start of the release run
+of 1.2:
+
+.. code-block:: text
+
+   signoff run signoff/swb_eco2.toml -j 3 --record \
+     --only bench,size,placement,routing,power,slack,constrained,exceptions \
+     --out build/signoff/swb_eco2_fig
+
+Every one of the eight checks passed (SIGNOFF PARTIAL, as for any run with
+``--only``), and the command wrote the top's 15 figures:
+
+.. code-block:: text
+
+   bench_frame_cycles=1253 bench_mute_frame_cycles=9252 synth_cells=17021
+   die_area_um2=1.6499e+07 core_area_um2=1.6168e+07 cell_area_um2=5.7682e+05
+   wire_length_um=2.4053e+06 power_mw=303.23 period_ns=8.695 setup_slack_ns=0
+   hold_slack_ns=0.04645 timed_endpoints=22718 exceptions=10
+   excepted_endpoints=4148 max_delays_ns=48.695
+
+Against 1.1's record (top-eco1-t2), the patched RTL synthesizes to 130
+more cells, and the layout has 762 um2 more cell area, about 5,900 um more
+wire (the figures have six digits), 32 more timed endpoints and 0.010 mW
+more power. These rows are the
+record against which the release run of 1.2 compares the top. The
+partition's rows are part-eco2-t1's.
 
 Own checks of 1.2 on these runs
 -------------------------------
