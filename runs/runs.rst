@@ -797,3 +797,23 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 
      - 
      - 60f1c96
+   * - top-eco2-drc
+     - swb_eco2, DRC with the kit's extra rules (``--only drc``), eco2-t3's GDS
+     - main rules and extra decks 0, 1, 2, 3 and 5: no marker; deck 4 not ended at the stop (run record top-eco2)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 60f1c96
+   * - top-eco2-v1
+     - swb_part_eco2 and swb_eco2, first release run of 1.2 (commit f72d533, fast-forwarded to 86506e3)
+     - stopped at the landing: 1.0's partition to its views (3 h 33 min), 1.0's top in its ECO stage, ECO 1's partition in its sizing step (run record top-eco2-v1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 86506e3

@@ -200,6 +200,26 @@ more power. These rows are the
 record against which the release run of 1.2 compares the top. The
 partition's rows are part-eco2-t1's.
 
+Top DRC with the kit's extra rules (top-eco2-drc)
+-------------------------------------------------
+
+At commit 60f1c96, on eco2-t3's GDS, ``signoff run signoff/swb_eco2.toml
+-j 4 --only drc --out build/signoff/swb_eco2_drc`` ran from 15:12 at the
+lowest priority beside the release run top-eco2-v1. Each deck's own log
+gives its markers and time:
+
+.. code-block:: text
+
+   main rules (front, back, wells)   0 markers   ended 16:24 to 16:34
+   extra rules, decks 1, 2, 3, 5     0 markers   1,764 s, 1,340 s, 1,178 s, 912 s
+   extra rules, deck 0               0 markers   15,405 s
+   extra rules, deck 4               not ended; running for 5 h 15 min at the stop
+
+The run was stopped with the session's landing. The main rules and five
+of the six decks of extra rules found no marker on 1.2's top; deck 4 had
+not ended, as in run top-eco2-t3, so the extra rules have not been read
+in full on 1.2's top, and the command wrote no report.
+
 Own checks of 1.2 on these runs
 -------------------------------
 

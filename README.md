@@ -14,19 +14,19 @@ on its own clock.
 
 Release 1.0 is commit c1b58ba and is signed off. Release 1.1, ECO 1 on
 the routed databases of 1.0, passed the sign-off command at both levels in
-its record runs, with every own check, but is not released: its release
-run from a clean clone has not yet completed (see "Release 1.1 (ECO 1)"
-below). Release 1.2, ECO 2 on the routed databases of 1.1, repairs the
-demodulator's handling of a `DEMOD_SHIFT` write and holds the SRAMs' read
-data pins to their own 0.064 pF. Its RTL, bench, constraints, flow and
-sign-off configurations are in place, and its ECO has run on 1.1's top to
-its views at the release runs' thread count (run eco2-t3). Its partition's
-record run passed every check but the frozen table and the goals that
-it measures, which are corrected;
-its record runs and its release run are still to end, so it is not yet
-signed off (see "Release 1.2 (ECO 2)" below). `make
-signoff` is 1.2's. The rest of this page, from "Targets and results" on,
-describes release 1.0 unless a line names 1.1 or 1.2.
+its record runs, with every own check, but has no release run of its own:
+three attempts from a clean clone did not end within a session, and its
+release was set aside for release 1.2, which holds ECO 1 (see "Release 1.1
+(ECO 1)" below). Release 1.2, ECO 2 on the routed databases of 1.1,
+repairs the demodulator's handling of a `DEMOD_SHIFT` write and holds the
+SRAMs' read data pins to their own 0.064 pF. It is not yet signed off. Its
+ECO has run to its views, its own checks pass where they have their
+inputs, and `runs/signoff.csv` holds the figures of both levels; its
+release run, one `make signoff` from a clean clone, has not yet ended
+once, since on this machine it needs about seven and a half hours (see
+"Release 1.2 (ECO 2)" below). `make signoff` is 1.2's. The rest of this
+page, from "Targets and results" on, describes release 1.0 unless a line
+names 1.1 or 1.2.
 
 Release 1.0's release run, one `make signoff-1.0
 SIGNOFF_FLAGS=--release` (then named `make signoff`) from a clean clone with an empty build folder
@@ -104,7 +104,7 @@ check passes on the databases of both runs. `signoff/pending` is empty.
 
 What is open in 1.1:
 
-- The release run of 1.1 from a clean clone. The first attempt (run
+- 1.1 has no release run. The first attempt from a clean clone (run
   record top-eco1-v1) stopped twice on faults of the ECO's make targets
   that a cache hides: an ECO stage hashed the release level's stamp before
   that level was built, and the sign-off targets did not make the patched
@@ -116,15 +116,12 @@ What is open in 1.1:
   record top-eco1-v2), was stopped with the session after 5 h 50 min, in
   the partition's sign-off (27 checks passed, none failed, gatesim,
   mutants and record still running), with every stage of 1.0 and of ECO 1
-  rebuilt.
-  The third attempt, `make signoff-1.1` from a clean clone of commit
+  rebuilt. The third, `make signoff-1.1` from a clean clone of commit
   9db26a7 (run record top-eco1-v3), was stopped after 3 h 26 min, with
-  the partition of 1.0 built and the top of 1.0 in its detailed route:
-  the record runs of 1.2 ran beside it, and at that load it could not end
-  within the session. Each attempt shows the same thing: the run needs the
-  machine to itself from its start to its end. At the first attempt's
-  pace, beside one other run, its steps add up to about four and a half
-  hours (an estimate); beside several they took up to seven.
+  the partition of 1.0 built and the top of 1.0 in its detailed route.
+  The release of 1.1 was then set aside for 1.2, whose release run
+  rebuilds ECO 1's databases on its way and signs off 1.2's
+  configurations, not 1.1's.
 - `make signoff-1.1` writes the partition's hand-off views twice at once
   (its sign-off target and the top's hand-off target both ask for them), a
   race on `build/handoff-1.1/swb_part` that the views check after it did
@@ -167,7 +164,7 @@ The hand-off corrections of 1.1 and where they stand:
 | correction | state |
 |---|---|
 | top's functional setup beside the latch | flat timing and the README give the worst flip-flop and macro slack (+0.214 ns at the top, +0.045 ns flat in 1.1) and the latches' paths to their ports (+0.437 ns at the top) |
-| integration notes brought to the release figures | done with the figures of 1.1's record runs (tap currents, power, clock spread, setup beside the latch, views, antenna and extra DRC rules); the release run is to confirm them |
+| integration notes brought to the release figures | done with the figures of 1.1's record runs (tap currents, power, clock spread, setup beside the latch, views, antenna and extra DRC rules); 1.1 has no release run to confirm them |
 | antenna data in both LEFs | written by `scripts/lef_antenna.py` into the 1.1 views, checked by `make check-views` and shown failing by `make check-views-spoiled`; the top's 1.1 sign-off reads the partition's LEF for its macro checks, but its antenna check reads the top's database, whose partition master is 1.0's view without antenna data, so the stricter antenna reading of the GDS holds those inputs |
 | clock spread | `scripts/clock_spread.py` (`make check-clock-spread-eco1`), table below |
 | extra DRC rules on the top | no marker on the 1.1 top in its record run top-eco1-t2 (10,910 s, most of it in one deck on one core), as on the 1.0 top (run top-drc1); nothing to fix |
@@ -237,23 +234,39 @@ What has run, all recorded in run record top-eco2:
 | partition frozen table (commit a9b0e67) | 1.1's table, against 1.0's partition, with ECO 1's goals; `--only frozen,goals` passed frozen and every goal it measures. `make check-part-unchanged-eco2` holds the hand-off copies to 1.1's files (13 files equal; seen failing on an edited copy, a missing file and an empty list) |
 | own checks on eco2-t3 and the record runs' folders | scan shift (both levels), four-state, utilization (52.60%), views (within 0.25 ps), flat timing (func slow +0.045 ns for flip-flops and macros, +0.498 ns latch to port; shift +0.208 ns; hold +0.143 ns slow, +0.046 ns fast) and read data loads (partition 52.4 / 42.1 fF, top 33.5 / 27.3 fF, slow / fast) PASS |
 
+| top figures of the record (run top-eco2-f1, `--record --only` the eight checks that give them) | bench, size, placement, routing, power, slack, constrained and exceptions PASS; 303.2 mW, setup 0.000 ns (the lockup latch), hold +0.046 ns, 17,021 synthesized cells, written to `runs/signoff.csv` |
+| the kit's extra DRC rules on the top's GDS (run top-eco2-drc, `--only drc`) | main rules and five of the six extra-rule decks: no marker; deck 4 had not ended after 5 h 15 min at the lowest priority, so the extra rules are not read in full on 1.2 |
+
 Figures of this table come from commit 9db26a7's flow (a9b0e67 for the
-frozen table) in this checkout's cache (run record top-eco2).
+frozen table, 60f1c96 for runs top-eco2-f1 and top-eco2-drc, whose flow
+is 9db26a7's) in this checkout's cache (run record top-eco2).
 
 What is open in 1.2:
 
-- The record runs. The top's (top-eco2-t3) and the partition's second,
-  with commit a9b0e67's frozen table (part-eco2-t2), had not ended at the
-  landing of this session: every check of the top but DRC (the kit's extra
-  rules, about three hours) had passed. The top's run reads the first
-  partition run's report, which failed, so its levels check will fail
-  until the top runs again after a passing partition run.
-- The clock spread check and the IR and current density check on those
-  runs: each reads both levels' sign-off reports.
-- The goals of `swb_eco2` are set from eco2-t1 and eco2-t2, not yet from a
-  record run.
-- The release run, `make signoff` from a clean clone, which needs the
-  record runs first and, like 1.1's, the machine to itself.
+- The release run, one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
+  from a clean clone with an empty build folder. Its first attempt (run
+  record top-eco2-v1) started at the session's start, alone on the machine
+  but for the two runs named there, and was stopped with the session's
+  landing after 5 h 46 min, with the partition of 1.0 built to its views,
+  the top of 1.0 routed and in its ECO stage, ECO 1's partition in its
+  sizing step, and nothing of ECO 2 or of sign-off begun. No stage failed.
+  On this machine the partition of 1.0 alone took 3 h 33 min to its views
+  (1 h 28 min on the machine of run top-eco1-v1), and the steps after it
+  add up to about four more hours, so the whole run needs about seven and
+  a half hours, more than a session here has before it must land. It can
+  end within one session only where a session may land later than six
+  hours after its start, or on a machine about as fast as that of run
+  top-eco1-v1, where the same steps add up to about four hours.
+- A full record run of either level. The partition's with commit
+  a9b0e67's frozen table (part-eco2-t2) and the top's (top-eco2-t3) were
+  stopped with the session before their ends; the record holds the
+  partition's figures from part-eco2-t1 and the top's from top-eco2-f1.
+- The top's levels check, the clock spread check and the IR and current
+  density check of 1.2: each reads both levels' full sign-off reports,
+  which no run of 1.2 has yet written. The clock spread table written
+  beside part-eco2-t1 and top-eco2-t3 equals 1.1's within 1 ps.
+- The goals of `swb_eco2` are set from eco2-t1 and eco2-t2, not yet checked
+  by a run of the command.
 
 Weaknesses of 1.2 found so far:
 
@@ -456,8 +469,8 @@ runs the lock, design and bench checks of both ECO 2 configurations. From
 a clean clone of commit 347b3ba with an empty HOME, beside a release run
 and an ECO run, every sign-off part of CI passed, the ECO 2 configurations
 included; its flow part was still in the partition's floorplan when this
-page was last written, so CI as a whole has not been seen to pass on the
-ECO 2 commits.
+page was last written. CI as a whole passed on commit f72d533 (33
+minutes), the ECO 2 configurations included.
 
 ## Use
 
