@@ -7,7 +7,11 @@ at twelve TopMetal2 taps and fills the notch of its L with the front-end
 capture block. Figures below are those of release 1.1, from its record
 runs top-eco1-t2 (top) and part-eco1-t7 (partition), unless stated
 otherwise. Release 1.1 keeps release 1.0's outline, pins, grid and clock
-trees.
+trees. Release 1.2 keeps release 1.1's partition database and the top's
+outline, pins, grid and clock trees, and adds 42 cells to the top's
+demodulator. The figures of its release run (runs part-eco2-v1 and
+top-eco2-v1) are given on the project's top page, section "Release 1.2
+(ECO 2)", and have not been carried into this page.
 
 Outline
 -------

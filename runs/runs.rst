@@ -9,7 +9,7 @@ they led to: top-t1, top-t2 and top-g1 to top-g4 in top-r6, part-e4 in
 part-e5, top-r9 and top-r10 in top-r8, part-f1 in top-f1, part-v1 in
 top-v1, top-e2 in top-e1, part-v2 in top-v2, part-v3 in top-v3, part-v4 in top-v4,
 part-v5 in top-v5, part-v6, part-v7 and top-v7 in top-v6, and part-v9 in
-top-v9 (no run is named part-v8), and the ECO 1 runs part-eco1-t1 to t7 in part-eco1, top-eco1-t1 and t2 in top-eco1, and part-eco1-v1 in top-eco1-v1, part-eco1-v2 in top-eco1-v2, and the ECO 2 runs eco2-t1 and eco2-t2 in top-eco2. Rows with a routed
+top-v9 (no run is named part-v8), and the ECO 1 runs part-eco1-t1 to t7 in part-eco1, top-eco1-t1 and t2 in top-eco1, and part-eco1-v1 in top-eco1-v1, part-eco1-v2 in top-eco1-v2, and the ECO 2 runs eco2-t1 and eco2-t2 in top-eco2, and part-eco2-v1 in top-eco2-v1. Rows with a routed
 database give the sign-off command's figures (extracted parasitics, every
 corner). The top reads the partition's views, written from its routed
 database by ``make swb_part-views`` into the partition's results folder.
@@ -807,13 +807,23 @@ database by ``make swb_part-views`` into the partition's results folder.
      - 0
      - 
      - 60f1c96
+   * - part-eco2-v1
+     - swb_part_eco2, release run of 1.2 from a clean clone, in two parts (commit f72d533, fast-forwarded to 86506e3 and 0b68d4e)
+     - 1.0 and ECO 1 rebuilt from an empty folder; SIGNOFF PASS with ``--release``, the record's figures (run record top-eco2-v1)
+     - +0.045
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 1,093,187
+     - 0b68d4e
    * - top-eco2-v1
-     - swb_part_eco2 and swb_eco2, first release run of 1.2 (commit f72d533, fast-forwarded to 86506e3)
-     - stopped at the landing: 1.0's partition to its views (3 h 33 min), 1.0's top in its ECO stage, ECO 1's partition in its sizing step (run record top-eco2-v1)
+     - swb_eco2, release run of 1.2 from a clean clone, in two parts (commit f72d533, fast-forwarded to 86506e3 and 0b68d4e)
+     - first part stopped at the landing (1.0's partition to its views, 1.0's top in its ECO stage); the same command in the next session ended with SIGNOFF PASS with ``--release`` and every own check passing, the record's figures (run record top-eco2-v1)
+     - 0.000
+     - 0
+     - +0.046
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 86506e3
+     - 0
+     - 576,825
+     - 0b68d4e

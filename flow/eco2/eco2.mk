@@ -252,3 +252,9 @@ check-part-unchanged-eco2: build/swb_part_eco2/stamps/eco.done
 check-macro-pin-load-eco2:
 	$(PYTHON) scripts/macro_pin_load.py --part-signoff build/signoff/swb_part_eco2 \
 	  --top-signoff build/signoff/swb_eco2 --part-views $(R_PART_ECO2) --out build/macro_pin_load_eco2
+
+# the picture of the routed top of 1.2 (runs/swb_eco2_routed.png)
+.PHONY: swb_eco2-image
+swb_eco2-image: build/swb_eco2/stamps/final.done
+	SWB_ODB=$(R_TOP_ECO2)/6_final.odb SWB_IMAGE=runs/swb_eco2_routed.png \
+	  openroad -python -exit scripts/swb_layout_image.py

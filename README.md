@@ -19,14 +19,18 @@ three attempts from a clean clone did not end within a session, and its
 release was set aside for release 1.2, which holds ECO 1 (see "Release 1.1
 (ECO 1)" below). Release 1.2, ECO 2 on the routed databases of 1.1,
 repairs the demodulator's handling of a `DEMOD_SHIFT` write and holds the
-SRAMs' read data pins to their own 0.064 pF. It is not yet signed off. Its
-ECO has run to its views, its own checks pass where they have their
-inputs, and `runs/signoff.csv` holds the figures of both levels; its
-release run, one `make signoff` from a clean clone, has not yet ended
-once, since on this machine it needs about seven and a half hours (see
-"Release 1.2 (ECO 2)" below). `make signoff` is 1.2's. The rest of this
-page, from "Targets and results" on, describes release 1.0 unless a line
-names 1.1 or 1.2.
+SRAMs' read data pins to their own 0.064 pF. Its release run, `make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean clone with an
+empty build folder (runs part-eco2-v1 and top-eco2-v1, commit 0b68d4e),
+gave SIGNOFF PASS with `--release` at `swb_part_eco2` and `swb_eco2`,
+with the figures of `runs/signoff.csv`, and every own check passed. That
+run was made in two parts: a session's landing stopped the first, and the
+same command in the same folder reused the stages that had ended, by
+their content hashes, and ran the rest, since on this machine the whole
+chain needs about 8 h 30 min, more than a session has before it must land
+(see "Release 1.2 (ECO 2)" below). `make signoff` is 1.2's. The rest of
+this page, from "Targets and results" on, describes release 1.0 unless a
+line names 1.1 or 1.2.
 
 Release 1.0's release run, one `make signoff-1.0
 SIGNOFF_FLAGS=--release` (then named `make signoff`) from a clean clone with an empty build folder
@@ -220,7 +224,10 @@ data net of 1.1 exceeds 0.064 pF (partition 52.4 fF, top 33.5 fF at the
 slow corner, run record top-eco2), so the partition of 1.2 is 1.1's
 database, copied with its views, and the top needs no buffer.
 
-What has run, all recorded in run record top-eco2:
+![The routed top of 1.2 (release run top-eco2-v1), drawn by `make swb_eco2-image`](runs/swb_eco2_routed.png)
+
+What has run, recorded in run record top-eco2 (the release run in run
+record top-eco2-v1):
 
 | item | result |
 |---|---|
@@ -233,40 +240,35 @@ What has run, all recorded in run record top-eco2:
 | partition record run part-eco2-t1 (`--record`) | SIGNOFF FAIL on frozen and goals only: the command refuses a frozen start equal to the final layout, and 1.2's partition is 1.1's database. Every other check passed, the kit's extra DRC rules included; its figures, now in `runs/signoff.csv`, equal 1.1's record in every digit (setup +0.045218 ns, hold +0.050406 ns, 63.972 mW) |
 | partition frozen table (commit a9b0e67) | 1.1's table, against 1.0's partition, with ECO 1's goals; `--only frozen,goals` passed frozen and every goal it measures. `make check-part-unchanged-eco2` holds the hand-off copies to 1.1's files (13 files equal; seen failing on an edited copy, a missing file and an empty list) |
 | own checks on eco2-t3 and the record runs' folders | scan shift (both levels), four-state, utilization (52.60%), views (within 0.25 ps), flat timing (func slow +0.045 ns for flip-flops and macros, +0.498 ns latch to port; shift +0.208 ns; hold +0.143 ns slow, +0.046 ns fast) and read data loads (partition 52.4 / 42.1 fF, top 33.5 / 27.3 fF, slow / fast) PASS |
-
 | top figures of the record (run top-eco2-f1, `--record --only` the eight checks that give them) | bench, size, placement, routing, power, slack, constrained and exceptions PASS; 303.2 mW, setup 0.000 ns (the lockup latch), hold +0.046 ns, 17,021 synthesized cells, written to `runs/signoff.csv` |
 | the kit's extra DRC rules on the top's GDS (run top-eco2-drc, `--only drc`) | main rules and five of the six extra-rule decks: no marker; deck 4 had not ended after 5 h 15 min at the lowest priority, so the extra rules are not read in full on 1.2 |
+| release run (runs part-eco2-v1 and top-eco2-v1, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean clone, in two parts) | SIGNOFF PASS with `--release` at `swb_part_eco2` (31 checks) and `swb_eco2` (33 checks, levels, goals and faults among them), the record's figures in every digit: partition setup +0.045 ns, hold +0.050 ns, 63.97 mW; top setup 0.000 ns (the lockup latch), hold +0.046 ns, 303.2 mW. Every own check PASS: stricter antenna reading (302 markers between 200 and 220, worst 207.0), scan shift of both levels, four-state, flat timing (func slow +0.045 ns), utilization 52.60%, IR at 1.25 times peak (VDD 0.794%, VSS 0.678% of 1.2 V over both levels), views within 0.001 ns, clock spread (largest register skew 0.523 ns partition, 1.414 ns top), read data loads (52.4 fF partition, 33.5 fF top, slow corner) and the partition's 13 files equal to 1.1's |
 
 Figures of this table come from commit 9db26a7's flow (a9b0e67 for the
 frozen table, 60f1c96 for runs top-eco2-f1 and top-eco2-drc, whose flow
-is 9db26a7's) in this checkout's cache (run record top-eco2).
+is 9db26a7's) in this checkout's cache (run record top-eco2), but for the
+release run's row, which comes from commit 0b68d4e, whose flow is
+a9b0e67's, in a clean clone's own empty cache (run record top-eco2-v1).
+
+Closed in 1.2: the demodulator repair and the read data limit at both
+levels, the release run (SIGNOFF PASS with `--release` at both levels and
+every own check), the top's levels check, the clock spread check and the
+IR and current density check on both levels' full release reports, and
+the goals of `swb_eco2`, which its release run checked (5 of 5).
 
 What is open in 1.2:
 
-- The release run, one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`
-  from a clean clone with an empty build folder. Its first attempt (run
-  record top-eco2-v1) started at the session's start, alone on the machine
-  but for the two runs named there, and was stopped with the session's
-  landing after 5 h 46 min, with the partition of 1.0 built to its views,
-  the top of 1.0 routed and in its ECO stage, ECO 1's partition in its
-  sizing step, and nothing of ECO 2 or of sign-off begun. No stage failed.
-  On this machine the partition of 1.0 alone took 3 h 33 min to its views
-  (1 h 28 min on the machine of run top-eco1-v1), and the steps after it
-  add up to about four more hours, so the whole run needs about seven and
-  a half hours, more than a session here has before it must land. It can
-  end within one session only where a session may land later than six
-  hours after its start, or on a machine about as fast as that of run
-  top-eco1-v1, where the same steps add up to about four hours.
-- A full record run of either level. The partition's with commit
-  a9b0e67's frozen table (part-eco2-t2) and the top's (top-eco2-t3) were
-  stopped with the session before their ends; the record holds the
-  partition's figures from part-eco2-t1 and the top's from top-eco2-f1.
-- The top's levels check, the clock spread check and the IR and current
-  density check of 1.2: each reads both levels' full sign-off reports,
-  which no run of 1.2 has yet written. The clock spread table written
-  beside part-eco2-t1 and top-eco2-t3 equals 1.1's within 1 ps.
-- The goals of `swb_eco2` are set from eco2-t1 and eco2-t2, not yet checked
-  by a run of the command.
+- The release run was one clean-clone build in two parts, not one
+  uninterrupted command, as said above; such a command has not run on
+  this machine. Every stage is content-hashed, and the partition of 1.0
+  built for it equals, byte for byte, the one built two sessions before in
+  this checkout's own cache (run record top-eco2-v1).
+- No full record run (`--record`) of either level. The record holds the
+  partition's figures from part-eco2-t1 and the top's from top-eco2-f1,
+  and the release run matched both in every recorded figure.
+- The kit's extra DRC rules on the 1.2 top: deck 4 has not ended in any
+  run (top-eco2-drc); the other decks and the main rules found no marker.
+  The release run leaves the extra rules out at both levels.
 
 Weaknesses of 1.2 found so far:
 
@@ -470,7 +472,8 @@ a clean clone of commit 347b3ba with an empty HOME, beside a release run
 and an ECO run, every sign-off part of CI passed, the ECO 2 configurations
 included; its flow part was still in the partition's floorplan when this
 page was last written. CI as a whole passed on commit f72d533 (33
-minutes), the ECO 2 configurations included.
+minutes), the ECO 2 configurations included, and on commit 0b68d4e (49
+minutes).
 
 ## Use
 
@@ -492,6 +495,7 @@ is read from `PDK_ROOT`.
 | `make signoff` | release 1.2: the stages of 1.0 and ECO 1, ECO 2 on both levels with their hand-off views, the sign-off command at `swb_part_eco2` and `swb_eco2`, then the own checks on the ECO's databases |
 | `make own-checks` | release 1.2: scan shift, four-state, flat timing, utilization, IR and current density, hand-off views, stricter antenna reading, clock spread, read data loads, the partition's copies against 1.1's files |
 | `make swb_part_eco2-eco`, `make swb_eco2-STAGE` | ECO 2: the partition's copy of 1.1, and one stage of the top (synth, eco, final, gds, views) |
+| `make swb_eco2-image` | the picture of 1.2's routed top, `runs/swb_eco2_routed.png` |
 | `make signoff-1.1`, `make handoff-1.1`, `make own-checks-1.1` | the same for release 1.1, with its views under `build/handoff-1.1/` |
 | `make LEVEL-STAGE` for `swb_part_eco1` and `swb_eco1` | one stage of ECO 1 (synth, eco, final, gds, views) |
 | `make signoff-1.0`, `make handoff-1.0`, `make own-checks-1.0` | the same for release 1.0, with its views under `build/handoff-1.0/` |
